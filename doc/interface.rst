@@ -287,11 +287,12 @@ the SAV of the input line that it belongs to.
      - errors: bit 0 protection, 1 width mismatch, 2 illegal geometry,
        3 packet, 4 valid gap
    * - 6
-     - register writes carried out since the previous status packet, mod 128
+     - register writes carried out from the end of the previous frame to
+       the end of this one, mod 128
 
 Bytes 1 to 6 are guarded as result bytes (seven payload bits each). The
-frame count is the number of frames started since reset, this one
-included. The error flags cover everything seen from the end of the
+frame count is the frame's own number: frames are counted from 1 after
+reset, rejected frames included. The error flags cover everything seen from the end of the
 previous frame to the end of this one, so a packet error in the blanking
 before a frame is reported with that frame.
 

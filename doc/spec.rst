@@ -91,7 +91,8 @@ line's last pixel (see `Schedule within a line`_).
 
 A frame whose row 0 has a width outside the legal set is rejected: none of
 its lines is written, processed or sent as an active line, and its status
-packet reports the error. Rows beyond 480 are ignored. For a frame that
+packet reports the error. Rows beyond 480 are ignored and set the
+illegal-geometry error. For a frame that
 breaks any other rule (a row of another width, a height that is not legal,
 a gap in ``pix_in_valid`` inside a line) the results of that frame are not
 specified, its status packet reports the error, and the next frame is
@@ -189,12 +190,14 @@ frame edges:
    c0 = C - 1, ax = 0                   if c0 >= C - 1
    t0 = 0, ay = 0                       if y < 8
    t0 = (y - 8) >> 3, ay = (y - 8) & 7  otherwise
-   c1 = min(c0 + 1, C - 1)    t1 = min(t0 + 1, T - 1)
+   c1 = min(c0 + 1, C - 1)
+   t1 = t0 if y < 8, t0 + 1 otherwise
    Hr = (16 - ax) * F(r, c0) + ax * F(r, c1)      for r = t0, t1
    Fi = ((8 - ay) * Ht0 + ay * Ht1) >> 7
 
-``t0`` never exceeds ``T - 2``, so ``t1 = t0 + 1``. The interpolated value
-is applied to each of the four components:
+``t0`` never exceeds ``T - 2``, so ``t1`` is always a row of the frame, and
+rows 0 to 7 read only field row 0, which is written before line 16. The
+interpolated value is applied to each of the four components:
 
 .. code-block:: text
 
