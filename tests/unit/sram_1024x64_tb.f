@@ -1,0 +1,8 @@
+tests/unit/sram_1024x64_tb.sv
+rtl/sram_1024x64.sv
+rtl/sram_256x64.sv
+rtl/clock_gate.sv
+tests/models/sg13g2_slgcp_1.sv
+tests/models/sram_macro_model.sv
+tests/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
+tests/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
