@@ -154,7 +154,7 @@ column, counted once for each position it stands for):
 ``FI`` and ``FQ`` are the indirect field in units of 1/16 of a raw LSB. The
 bounds ``|SI| <= 2048 N`` give ``|NI| <= 2048 D`` and so
 ``|FI| <= 2048 * 255 / 16 = 32640``: the values fit 16 bits and no clamp is
-needed. ``|NI|`` needs 29 bits, ``D`` 14 bits and ``|NI| * GAIN`` 37 bits.
+needed. ``|NI|`` needs 25 bits, ``D`` 14 bits and ``|NI| * GAIN`` 33 bits.
 
 .. list-table:: Field entry
    :header-rows: 1

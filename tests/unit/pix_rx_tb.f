@@ -1,0 +1,2 @@
+tests/unit/pix_rx_tb.sv
+rtl/pix_rx.sv
