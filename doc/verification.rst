@@ -1,0 +1,329 @@
+Verification
+============
+
+The top-level testbench ``tests/tb/felsite_tb.sv`` (module ``felsite_tb``)
+drives ``felsite_chip`` at its pins, as the instance ``dut``, and judges only
+what the pins show. Streaming runs play the vectors that ``tests/gen_cases.py``
+writes from the reference model and compare every host byte with them. The
+TAP and memory BIST runs drive the JTAG port as a host would. ``test_mode``
+and ``scan_in`` are held at 0 in every run, because the scan chains are
+checked separately.
+
+A run prints ``BENCH PASS`` as its last line when every check passed, and
+``BENCH FAIL`` with the first failure and the error count otherwise. Every
+failure is also printed where it happens, with its cycle.
+
+Building and running
+--------------------
+
+The bench is built once with Verilator from the RTL, the kit's IO models, the
+models in ``tests/models`` and the bench, and each run is started from the
+project root with its own plusargs:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -j 2 --top-module felsite_tb \
+       rtl/*.sv $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+       tests/models/*.sv tests/tb/felsite_tb.sv -Mdir build/bench
+   build/bench/Vfelsite_tb +test=workload +period_ns=10
+
+The kit's IO models declare ``pad`` as inout, which Verilator refuses on the
+input ports of ``felsite_chip`` unless ``-Wno-ASSIGNIN`` is given. The SRAM
+models in ``tests/models`` take the place of the kit's, because the runs
+``mbist_fault`` and ``bist_crossing`` need their stuck bit.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - none
+     - the run, see `Runs`_
+   * - ``+case=NAME``
+     - the run's name
+     - case played; ``extremes`` for ``reset_tap`` and ``mbist``, ``config``
+       for ``reset_both``
+   * - ``+cases=DIR``
+     - ``tests/cases``
+     - folder of the cases
+   * - ``+seed=N``
+     - 1
+     - seed of the random start in ``reset_both``
+   * - ``+sram_fault=PATH``
+     - none
+     - faulty macro of the SRAM model, which also gives the pass flag
+       expected to be 0 (``u_bank_N`` is N, ``u_stats_1`` 11, ``u_stats_2``
+       12, ``u_field`` 13)
+   * - ``+fault_pass=N``
+     - from the path
+     - pass flag of the faulty macro
+   * - ``+sweep_first=N``, ``+sweep_last=N``, ``+sweep_step=N``
+     - -8, 16, 2
+     - ``rst_n`` offsets of ``bist_crossing``, in pixel clocks after the edge
+       at which done rises
+   * - ``+period_ns=P``
+     - 10
+     - period of ``pix_in_clk``
+   * - ``+tck_ns=T``
+     - 40
+     - period of ``tck``
+
+Timing at the pins
+------------------
+
+``pix_in_clk`` rises at ``P / 2 + k P``. The sensor bus and ``rst_n`` change
+at its falling edge. Stimulus cycle 0 is the first rising edge of
+``pix_in_clk`` at which ``rst_n`` is high, and line ``k`` of
+``stimulus.hex`` is sampled at cycle ``k``. A reset at cycle ``a`` of length
+``L`` holds ``rst_n`` low at cycles ``a`` to ``a + L - 1``, so the first
+frame start that the receiver must accept is one whose SAV begins at cycle
+``a + L + 2``, as the reference model assumes.
+
+The host bus is sampled a quarter period before each rising edge of
+``pix_out_clk``. A byte is given the cycle of that edge, the one at which a
+host takes it. Latency is therefore counted from the edge that samples a
+pixel's last input beat to the edge at which a host takes its result's last
+byte.
+
+``tck`` rises 2 ns after ``pix_in_clk``, so that no two edges meet. ``tms``
+and ``tdi`` change at the falling edge of ``tck`` and ``tdo`` is sampled a
+quarter period before the rising edge, which suits a TDO launched at either
+edge. ``trst_n`` is pulsed for two ``tck`` periods from a falling edge, then
+``tms`` is held high for two rising edges and the first access is made at
+the third.
+
+Vector files
+------------
+
+Each case is a folder ``tests/cases/NAME``. Lines starting with ``//`` are
+comments. The bench reads the files with ``$readmemh`` and checks the counts
+against ``info.hex``, so a missing, short or long file fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line for
+     - format
+   * - ``stimulus.hex``
+     - each pixel clock from cycle 0
+     - 5 hex digits, the valid bit and the 16-bit beat
+   * - ``expected.hex``
+     - each host byte
+     - 3 hex digits, kind and byte; kind 0 is a sync code or status byte, 1
+       a result byte, 2 a result's last byte and 3 a byte of an unspecified
+       result
+   * - ``pixels.hex``
+     - each kind 2 byte in order
+     - 8 hex digits, the stimulus cycle of that pixel's last input beat
+   * - ``info.hex``
+     - each of 8 numbers
+     - 8 hex digits: stimulus cycles, expected bytes, line period, results,
+       CORDIC iterations, reset cycle, reset length (0 for no reset), lines
+       of ``expected_before.hex``
+   * - ``expected_before.hex``
+     - each byte that a reset-free run sends in the lines that start before
+       the reset
+     - as ``expected.hex``, reset cases only
+
+Bytes of kind 3 are counted and parsed but not compared. In a reset case
+``expected.hex`` holds the bytes after the reset, and the bytes sent before
+it must match ``expected_before.hex`` from its start. The reset may cut the
+last of those lines, so the bytes sent before it must reach at least the
+start of that line and may stop anywhere inside it.
+
+Runs
+----
+
+The first six runs play their own case from the first release of ``rst_n``.
+``+test=extremes`` plays that case in the same way, and the case is also
+played in ``reset_tap`` and ``mbist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it does and checks
+   * - ``+test=workload``
+     - every byte, ``clocks_per_pixel`` at most 4.0 and
+       ``latency_excess_clocks`` at most 64
+   * - ``+test=config``, ``+test=edge_480``, ``+test=edge_472``,
+       ``+test=errors``
+     - every byte and ``latency_excess_clocks``
+   * - ``+test=reset_pixel``
+     - ``rst_n`` low for the case's 3 cycles in the middle of a frame, the
+       bytes before the reset against ``expected_before.hex`` and every byte
+       after it against ``expected.hex``, including the frame that starts at
+       the first cycle allowed
+   * - ``+test=reset_tap``
+     - ``trst_n`` for two periods in the middle of an IDCODE shift while the
+       case streams, with every byte still compared. IDCODE is read at the
+       first rising edge allowed and the status register is cleared. Then
+       ``trst_n``
+       3,000 clocks into a BIST run: status 0 right after and after the time
+       the run would have ended, and the case played again without
+       ``rst_n``, which shows that the datapath was released
+   * - ``+test=reset_both +seed=N``
+     - 2,000 to 20,000 clocks of random beats, case fragments and random
+       ``tms`` and ``tdi``, with a BIST request in half the seeds, then both
+       resets at once at their minimum lengths. The case is compared after
+       ``rst_n``, and IDCODE and a status of 0 are read from the first edge
+       allowed after ``trst_n``
+   * - ``+test=jtag``
+     - IDCODE after ``trst_n``, a 40-bit IDCODE shift that shows a 32-bit
+       register, all thirteen bypass codes with a 17-bit pattern delayed by
+       one bit, IDCODE after a reset by ``tms``, status 0 after ``trst_n``
+       with a 15-bit register, a 1-bit ``MBIST_CTRL`` that captures the
+       request
+   * - ``+test=mbist``
+     - a run with the case streaming on the ignored sensor bus: request
+       captured, status 0 during the run, the load time of the status and all
+       14 pass flags. Then a new request, ``rst_n`` 5,000 clocks into the
+       run, and a run that restarts from the release. Then a reset by
+       ``tms``, which drops the request and keeps the status, and the case
+       played and compared
+   * - ``+test=mbist_fault +sram_fault=...``
+     - one run with a stuck bit: the load time and exactly that macro's pass
+       flag at 0, kept after the request falls
+   * - ``+test=bist_crossing +sram_fault=...``
+     - an uncut run checked as in ``mbist_fault``, then one run per offset
+       with ``rst_n`` pulsed for 3 clocks at that offset from the edge at
+       which done rises, the status read every 20 ``tck`` periods until 200
+       clocks after the pulse
+
+The list for ``design.json`` is the following twelve entries. The fault in
+``mbist_fault`` is found only by the last read of March C-, so the run also
+shows that the controller waits for the last compare.
+
+.. code-block:: text
+
+   +test=workload
+   +test=config
+   +test=edge_480
+   +test=edge_472
+   +test=errors
+   +test=reset_pixel
+   +test=reset_tap
+   +test=reset_both +seed=1
+   +test=jtag
+   +test=mbist
+   +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
+   +test=bist_crossing +sram_fault=u_field.u_macro
+
+Together they simulate about 770,000 pixel clocks, of which ``edge_480``,
+``edge_472`` and ``bist_crossing`` take 480,000.
+
+BIST timing
+-----------
+
+The request is taken at the rising edge of ``tck`` that leaves Update-DR,
+and done rises at the 10,247th pixel clock edge after it (:doc:`test`). The
+status register loads at the third ``tck`` edge after that, which is 8 pixel
+clocks later with the phases above. The status is polled with one-bit scans
+every 6 ``tck`` periods. A capture that shows done earlier than 4 clocks
+before the load fails the run, and so does one that shows no done more than
+12 clocks after it. After ``rst_n`` the same window is counted from 2 clocks
+after the release.
+
+Checks
+------
+
+These checks are made in every run whenever they apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - rule
+     - finding
+   * - output byte (``r3_data_byte``)
+     - every result byte and status bytes 1 to 6 differ from 0x00 and 0xFF
+       and have the form ``{~q[6], q[6:0]}``
+     - R3
+   * - output line
+     - FF 00 00 XY codes with correct protection bits, SAV before EAV with
+       the same F and V, an active line of whole results on consecutive
+       clocks from the SAV to the EAV, a blanking line with nothing or a
+       status packet of 7 bytes starting with 0xA5
+     -
+   * - line delay
+     - every input SAV (decoded by the bench from the stimulus) gets exactly
+       one output SAV, at the same delay in every line and after every reset
+     -
+   * - stream
+     - every byte as the model gives it, in number and value
+     - R1, R2, R5, R8
+   * - ``no_output_in_reset``
+     - ``pix_out_valid`` is low at every rising edge of ``pix_in_clk`` with
+       ``rst_n`` low
+     -
+   * - quiet bus
+     - no host byte during a BIST run or between streams
+     -
+   * - ``pix_out_clk``
+     - high a quarter period after ``pix_in_clk`` rises, low a quarter period
+       after it falls, while ``rst_n`` is high
+     -
+   * - ``tdo_released``
+     - ``tdo`` is high impedance outside Shift-IR and Shift-DR of a TAP model
+       in the bench, and 0 or 1 in them
+     -
+   * - instruction capture
+     - every IR scan shifts out 0001
+     -
+   * - ``status_never_false_pass``
+     - no captured status shows done with a pass flag that the run did not
+       give, and a status without done is all zeros
+     - R6, S1
+   * - watchdog
+     - a run that outlives its budget of simulated time fails
+     -
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs
+     - definition
+   * - ``latency_excess_clocks``
+     - every run that streams a case
+     - the worst over all compared results of the cycle of the result's last
+       byte, less the cycle of the pixel's last input beat, less 16 line
+       periods
+   * - ``clocks_per_pixel``
+     - ``workload``
+     - clocks from the last SAV byte to the first EAV byte of every active
+       output line, less one each, over the results in them
+   * - ``cycles``
+     - every run
+     - rising edges of ``pix_in_clk`` simulated
+
+A run without a compared result, or ``workload`` without an active output
+line, fails, because its figure would have no value.
+
+Not checked
+-----------
+
+- The order of smoother writes and pass-two reads in the field RAM, which
+  :doc:`spec` requires to be asserted for every field read, cannot be seen
+  at the pins, and this bench does not reach inside the design.
+- The values of unspecified results (kind 3) are not compared.
+- The delay from an input SAV to its output SAV is checked to be constant,
+  not against a number.
+- ``tck`` keeps one phase against ``pix_in_clk``. Crossings are varied only
+  by the ``rst_n`` sweep of ``bist_crossing`` and the random lengths of
+  ``reset_both``.
+- After a cut status transfer, ``bist_crossing`` does not wait for the run
+  that restarts to load the status again. ``mbist`` checks that restart
+  once, from the middle of a run.
+- The CORDIC iteration count in ``info.hex`` is printed but not compared
+  with the design's parameter.
+- Scan, ``test_mode`` and the current drawn by BIST (R7) are not part of
+  this bench.

@@ -1,0 +1,1221 @@
+`timescale 1ns/1ps
+
+module felsite_tb;
+
+  localparam int STIMULUS_DEPTH = 1 << 22;
+  localparam int EXPECTED_DEPTH = 1 << 22;
+  localparam int PIXELS_DEPTH = 1 << 20;
+  localparam int INFO_DEPTH = 64;
+
+  localparam logic [31:0] IDCODE = 32'h1F351001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  // bist timing in pixel clock edges after the request update
+  localparam int BIST_DONE_EDGE = 10247;
+  localparam int STATUS_LOAD_EDGES = 8;
+  localparam int BIST_LATE_MARGIN = 8;
+
+  localparam int LATENCY_LIMIT = 64;
+  localparam real CLOCKS_PER_PIXEL_LIMIT = 4.0;
+
+  // ports
+  logic        pix_in_clk = 1'b0;
+  logic        pix_in_valid = 1'b0;
+  logic [15:0] pix_in_data = 16'h0000;
+  wire         pix_out_clk;
+  wire         pix_out_valid;
+  wire  [7:0]  pix_out_data;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        tck = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  wire         tdo;
+  logic        trst_n = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  wire  [7:0]  scan_out;
+
+  felsite_chip dut (
+    .pix_in_clk   (pix_in_clk),
+    .pix_in_valid (pix_in_valid),
+    .pix_in_data  (pix_in_data),
+    .pix_out_clk  (pix_out_clk),
+    .pix_out_valid(pix_out_valid),
+    .pix_out_data (pix_out_data),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .trst_n       (trst_n),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // clocks
+  real pix_period = 10.0;
+  real tck_period = 40.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", pix_period));
+    void'($value$plusargs("tck_ns=%f", tck_period));
+    fork
+      forever begin
+        #(pix_period / 2.0) pix_in_clk = 1'b1;
+        #(pix_period / 2.0) pix_in_clk = 1'b0;
+      end
+      // tck rises 2 ns after pix_in_clk so that no two edges meet
+      begin
+        #(pix_period / 2.0 + 2.0);
+        forever begin
+          tck = 1'b1;
+          #(tck_period / 2.0) tck = 1'b0;
+          #(tck_period / 2.0);
+        end
+      end
+    join
+  end
+
+  int edge_count = 0;
+
+  always @(posedge pix_in_clk) edge_count <= edge_count + 1;
+
+  // verdict
+  int error_count = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+  string test_name = "";
+
+  function automatic void fail(input string why);
+    if (finished) return;
+    error_count++;
+    if (error_count == 1) first_error = why;
+    if (error_count <= 40) $display("ERROR at %0t: %s", $realtime, why);
+    else if (error_count == 41) $display("ERROR: later errors are counted but not shown");
+  endfunction
+
+  function automatic void note(input string text);
+    if (!finished) $display("%s", text);
+  endfunction
+
+  // figures
+  longint active_clocks = 0;
+  longint active_results = 0;
+  int latency_worst = 0;
+  int latency_count = 0;
+  bit streaming = 1'b0;
+
+  task automatic finish_run();
+    if (finished) return;
+    if (streaming) begin
+      if (latency_count == 0) begin
+        fail("no result was compared, so latency_excess_clocks has no value");
+      end else begin
+        $display("FIGURE latency_excess_clocks %0d", latency_worst);
+        if (latency_worst > LATENCY_LIMIT)
+          fail($sformatf("latency excess of %0d clocks is over the limit of %0d", latency_worst, LATENCY_LIMIT));
+      end
+      if (test_name == "workload") begin
+        if (active_results == 0) begin
+          fail("no active output line was seen, so clocks_per_pixel has no value");
+        end else begin
+          $display("FIGURE clocks_per_pixel %0.4f", real'(active_clocks) / real'(active_results));
+          if (real'(active_clocks) / real'(active_results) > CLOCKS_PER_PIXEL_LIMIT)
+            fail($sformatf("%0.4f clocks per pixel is over %0.1f",
+                           real'(active_clocks) / real'(active_results), CLOCKS_PER_PIXEL_LIMIT));
+        end
+      end
+    end
+    $display("FIGURE cycles %0d", edge_count);
+    finished = 1'b1;
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    $finish;
+  endtask
+
+  // watchdog
+  real deadline = 1.0e6;
+
+  initial begin
+    forever begin
+      #(5000.0);
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic allow(input longint clocks);
+    real limit;
+    limit = $realtime + real'(clocks) * pix_period + 20000.0;
+    if (limit > deadline) deadline = limit;
+  endtask
+
+  // case files
+  string cases_dir = "tests/cases";
+  string case_name = "";
+  logic [31:0] stimulus_mem [STIMULUS_DEPTH];
+  logic [15:0] expected_mem [EXPECTED_DEPTH];
+  logic [15:0] before_mem [EXPECTED_DEPTH];
+  logic [31:0] pixels_mem [PIXELS_DEPTH];
+  logic [31:0] info_mem [INFO_DEPTH];
+  int stimulus_count = 0;
+  int expected_count = 0;
+  int before_count = 0;
+  int pixels_count = 0;
+  int info_count = 0;
+  int line_period = 0;
+  int reset_cycle = -1;
+  int reset_length = 0;
+  int before_lines_end = 0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic bit need_file(input string path);
+    if (file_exists(path)) return 1'b1;
+    fail($sformatf("cannot read %s", path));
+    return 1'b0;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    int results;
+    dir = {cases_dir, "/", name};
+    if (!need_file({dir, "/info.hex"}) || !need_file({dir, "/stimulus.hex"}) ||
+        !need_file({dir, "/expected.hex"}) || !need_file({dir, "/pixels.hex"})) begin
+      finish_run();
+      return;
+    end
+
+    for (int i = 0; i < INFO_DEPTH; i++) info_mem[i] = '1;
+    for (int i = 0; i < STIMULUS_DEPTH; i++) stimulus_mem[i] = '1;
+    for (int i = 0; i < EXPECTED_DEPTH; i++) expected_mem[i] = '1;
+    for (int i = 0; i < EXPECTED_DEPTH; i++) before_mem[i] = '1;
+    for (int i = 0; i < PIXELS_DEPTH; i++) pixels_mem[i] = '1;
+    $readmemh({dir, "/info.hex"}, info_mem);
+    $readmemh({dir, "/stimulus.hex"}, stimulus_mem);
+    $readmemh({dir, "/expected.hex"}, expected_mem);
+    $readmemh({dir, "/pixels.hex"}, pixels_mem);
+
+    info_count = 0;
+    while (info_count < INFO_DEPTH && info_mem[info_count] != '1) info_count++;
+    stimulus_count = 0;
+    while (stimulus_count < STIMULUS_DEPTH && stimulus_mem[stimulus_count] != '1) stimulus_count++;
+    expected_count = 0;
+    while (expected_count < EXPECTED_DEPTH && expected_mem[expected_count] != '1) expected_count++;
+    pixels_count = 0;
+    while (pixels_count < PIXELS_DEPTH && pixels_mem[pixels_count] != '1) pixels_count++;
+
+    if (info_count != 8) begin
+      fail($sformatf("%s/info.hex has %0d numbers, not 8", dir, info_count));
+      finish_run();
+      return;
+    end
+    if (stimulus_count == STIMULUS_DEPTH || expected_count == EXPECTED_DEPTH || pixels_count == PIXELS_DEPTH)
+      fail($sformatf("case %s is larger than the bench's arrays", name));
+    if (stimulus_count != info_mem[0])
+      fail($sformatf("%s/stimulus.hex has %0d lines, info.hex says %0d", dir, stimulus_count, info_mem[0]));
+    if (expected_count != info_mem[1])
+      fail($sformatf("%s/expected.hex has %0d lines, info.hex says %0d", dir, expected_count, info_mem[1]));
+    if (pixels_count != info_mem[3])
+      fail($sformatf("%s/pixels.hex has %0d lines, info.hex says %0d results", dir, pixels_count, info_mem[3]));
+    line_period = info_mem[2];
+    if (line_period <= 0) fail($sformatf("%s/info.hex gives a line period of %0d", dir, line_period));
+
+    for (int i = 0; i < stimulus_count; i++)
+      if (stimulus_mem[i] > 32'h1FFFF) begin
+        fail($sformatf("%s/stimulus.hex line %0d holds %h", dir, i, stimulus_mem[i]));
+        break;
+      end
+    results = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_mem[i] > 16'h3FF) begin
+        fail($sformatf("%s/expected.hex line %0d holds %h", dir, i, expected_mem[i]));
+        break;
+      end
+      if (expected_mem[i][11:8] == 4'd2) results++;
+    end
+    if (results != info_mem[3])
+      fail($sformatf("%s/expected.hex has %0d result ends, info.hex says %0d", dir, results, info_mem[3]));
+    for (int i = 0; i < pixels_count; i++)
+      if (pixels_mem[i] >= stimulus_count) begin
+        fail($sformatf("%s/pixels.hex line %0d names cycle %0d, beyond the stimulus", dir, i, pixels_mem[i]));
+        break;
+      end
+
+    reset_cycle = -1;
+    reset_length = 0;
+    before_count = 0;
+    before_lines_end = 0;
+    if (info_mem[6] != 0) begin
+      reset_cycle = info_mem[5];
+      reset_length = info_mem[6];
+      if (reset_length < 3) fail($sformatf("%s asks for rst_n low for %0d clocks, below the minimum of 3", dir, reset_length));
+      if (reset_cycle + reset_length >= stimulus_count) fail($sformatf("%s ends its reset after the stimulus", dir));
+      if (need_file({dir, "/expected_before.hex"})) $readmemh({dir, "/expected_before.hex"}, before_mem);
+      while (before_count < EXPECTED_DEPTH && before_mem[before_count] != '1) before_count++;
+      if (before_count != info_mem[7])
+        fail($sformatf("%s/expected_before.hex has %0d lines, info.hex says %0d", dir, before_count, info_mem[7]));
+      // the reset may cut the last line of the reset-free run
+      for (int i = 0; i + 3 < before_count; i++)
+        if (before_mem[i] == 16'h0FF && before_mem[i + 1] == 16'h000 && before_mem[i + 2] == 16'h000 &&
+            before_mem[i + 3][11:8] == 4'd0 && !before_mem[i + 3][4]) before_lines_end = i;
+    end
+
+    note($sformatf("case %s: %0d cycles, %0d bytes, %0d results, line period %0d, %0d CORDIC iterations%s",
+                   name, stimulus_count, expected_count, pixels_count, line_period, info_mem[4],
+                   reset_cycle >= 0 ? $sformatf(", rst_n low at cycle %0d for %0d clocks", reset_cycle, reset_length) : ""));
+    if (error_count != 0) begin
+      finish_run();
+    end
+  endtask
+
+  // input line decoder
+  bit decode_on = 1'b0;
+  int decode_count = 0;
+  logic [15:0] decode_beats [3];
+  int decode_cycles [3];
+  int release_edge = 0;
+  int stream_base = 0;
+  int design_delay = -1;
+  bit delay_check = 1'b0;
+  int input_savs [$];
+  int sav_delay = -1;
+
+  function automatic bit code_ok(input logic [7:0] code);
+    return code[7] && code[3:0] == {code[5] ^ code[4], code[6] ^ code[4], code[6] ^ code[5], code[6] ^ code[5] ^ code[4]};
+  endfunction
+
+  function automatic void decode_input(input logic valid, input logic [15:0] data, input int cycle);
+    if (!decode_on) begin
+      decode_count = 0;
+      return;
+    end
+    if (!valid) return;
+    if (decode_count >= 3 && decode_beats[0] == 16'hFFFF && decode_beats[1] == 16'h0000 && decode_beats[2] == 16'h0000 &&
+        data[15:8] == data[7:0] && code_ok(data[7:0]) && !data[4]) begin
+      // a line that starts within two edges of a release may or may not count
+      if (decode_cycles[0] < release_edge + 2) delay_check = 1'b0;
+      else input_savs.push_back(cycle);
+    end
+    decode_beats[0] = decode_beats[1];
+    decode_beats[1] = decode_beats[2];
+    decode_beats[2] = data;
+    decode_cycles[0] = decode_cycles[1];
+    decode_cycles[1] = decode_cycles[2];
+    decode_cycles[2] = cycle;
+    decode_count++;
+  endfunction
+
+  task automatic drive_beat(input logic valid, input logic [15:0] data);
+    pix_in_valid = valid;
+    pix_in_data = data;
+    decode_input(valid, data, edge_count + 1);
+  endtask
+
+  // output stream
+  typedef struct {
+    logic [7:0] value;
+    int cycle;
+  } beat_t;
+
+  beat_t received [$];
+  bit monitor_on = 1'b0;
+  int stream_mode = 0;  // 0 nothing may be sent, 1 parsed, 2 taken unparsed
+
+  int parse_code = 0;
+  int code_cycle = 0;
+  bit line_open = 1'b0;
+  bit line_field = 1'b0;
+  bit line_blank = 1'b0;
+  int line_bytes = 0;
+  int line_sav_end = 0;
+  int line_last = 0;
+
+  function automatic void parser_restart();
+    parse_code = 0;
+    line_open = 1'b0;
+  endfunction
+
+  function automatic void check_data_byte(input logic [7:0] value, input int cycle, input string what);
+    if ($isunknown(value)) return;
+    r3_data_byte: assert (value != 8'h00 && value != 8'hFF)
+    else fail($sformatf("%s byte 0x%02h at cycle %0d mimics a sync byte", what, value, cycle - stream_base));
+    if (value[7] == value[6]) fail($sformatf("%s byte 0x%02h at cycle %0d has no guard bit", what, value, cycle - stream_base));
+  endfunction
+
+  function automatic void parse_code_byte(input logic [7:0] value, input int cycle);
+    logic field, blank, eav;
+    int delay;
+    field = value[6];
+    blank = value[5];
+    eav = value[4];
+    if (!code_ok(value)) fail($sformatf("output code 0x%02h at cycle %0d has wrong protection bits", value, cycle - stream_base));
+    if (!eav) begin
+      if (line_open) fail($sformatf("output SAV at cycle %0d inside an open line", cycle - stream_base));
+      line_open = 1'b1;
+      line_field = field;
+      line_blank = blank;
+      line_bytes = 0;
+      line_sav_end = cycle;
+      line_last = cycle;
+      if (delay_check) begin
+        if (input_savs.size() == 0) begin
+          fail($sformatf("output SAV at cycle %0d has no input line", code_cycle - stream_base));
+        end else begin
+          delay = code_cycle - input_savs[0];
+          if (sav_delay < 0) begin
+            sav_delay = delay;
+            if (design_delay < 0) begin
+              design_delay = delay;
+              note($sformatf("output SAV %0d clocks after the input SAV", delay));
+            end else if (delay != design_delay) begin
+              fail($sformatf("first output SAV at cycle %0d comes %0d clocks after the input SAV at cycle %0d, not %0d as before",
+                             code_cycle - stream_base, delay, input_savs[0] - stream_base, design_delay));
+            end
+          end else if (delay != sav_delay) begin
+            fail($sformatf("output SAV at cycle %0d comes %0d clocks after its input SAV, earlier lines %0d",
+                           code_cycle - stream_base, delay, sav_delay));
+          end
+          void'(input_savs.pop_front());
+        end
+      end
+      return;
+    end
+    if (!line_open) begin
+      fail($sformatf("output EAV at cycle %0d without an SAV", cycle - stream_base));
+      return;
+    end
+    line_open = 1'b0;
+    if (field != line_field || blank != line_blank)
+      fail($sformatf("output EAV at cycle %0d has F and V unlike its SAV", cycle - stream_base));
+    if (!line_blank) begin
+      if (line_bytes == 0 || line_bytes % 4 != 0)
+        fail($sformatf("active output line ending at cycle %0d carries %0d bytes", cycle - stream_base, line_bytes));
+      if (code_cycle != line_last + 1)
+        fail($sformatf("output EAV at cycle %0d does not follow the last result at once", code_cycle - stream_base));
+      active_clocks += code_cycle - line_sav_end - 1;
+      active_results += line_bytes / 4;
+    end else if (line_bytes != 0 && line_bytes != 7) begin
+      fail($sformatf("blanking output line ending at cycle %0d carries %0d bytes", cycle - stream_base, line_bytes));
+    end
+  endfunction
+
+  function automatic void parse_byte(input logic [7:0] value, input int cycle);
+    if (parse_code == 1 || parse_code == 2) begin
+      if (value != 8'h00) begin
+        if (line_open && parse_code == 1) check_data_byte(8'hFF, code_cycle, line_blank ? "status" : "result");
+        else fail($sformatf("broken sync code at cycle %0d", cycle - stream_base));
+        parse_code = 0;
+      end else begin
+        parse_code++;
+        return;
+      end
+    end else if (parse_code == 3) begin
+      parse_code = 0;
+      parse_code_byte(value, cycle);
+      return;
+    end
+    if (value == 8'hFF) begin
+      parse_code = 1;
+      code_cycle = cycle;
+      return;
+    end
+    if (!line_open) begin
+      fail($sformatf("output byte 0x%02h at cycle %0d outside a line", value, cycle - stream_base));
+      return;
+    end
+    if (!line_blank) begin
+      check_data_byte(value, cycle, "result");
+      if (cycle != line_last + 1) fail($sformatf("gap before the result byte at cycle %0d", cycle - stream_base));
+    end else if (line_bytes == 0) begin
+      if (value != 8'hA5) fail($sformatf("status packet at cycle %0d starts with 0x%02h", cycle - stream_base, value));
+    end else begin
+      check_data_byte(value, cycle, "status");
+    end
+    line_bytes++;
+    line_last = cycle;
+  endfunction
+
+  // the host samples at the rising edge after the one that launched a byte
+  always @(negedge pix_out_clk) begin
+    #(pix_period / 4.0);
+    if (monitor_on) begin
+      if (pix_out_valid === 1'b1) begin
+        if ($isunknown(pix_out_data)) fail($sformatf("pix_out_data is unknown at cycle %0d", edge_count + 1 - stream_base));
+        if (stream_mode == 0) begin
+          fail($sformatf("output byte 0x%02h at cycle %0d while no output is allowed", pix_out_data, edge_count + 1 - stream_base));
+        end else begin
+          received.push_back('{value: pix_out_data, cycle: edge_count + 1});
+          if (stream_mode == 1) parse_byte(pix_out_data, edge_count + 1);
+        end
+      end else if (pix_out_valid !== 1'b0) begin
+        fail($sformatf("pix_out_valid is unknown at cycle %0d", edge_count + 1 - stream_base));
+      end
+    end
+  end
+
+  no_output_in_reset: assert property (@(posedge pix_in_clk) disable iff (!monitor_on) !rst_n |-> !pix_out_valid)
+  else fail("pix_out_valid high while rst_n is low");
+
+  // pix_out_clk in phase with pix_in_clk
+  bit clock_check_on = 1'b0;
+
+  always @(posedge pix_in_clk) begin
+    #(pix_period / 4.0);
+    if (clock_check_on && rst_n && pix_out_clk !== 1'b1) fail("pix_out_clk is not high a quarter period after pix_in_clk rises");
+  end
+
+  always @(negedge pix_in_clk) begin
+    #(pix_period / 4.0);
+    if (clock_check_on && rst_n && pix_out_clk !== 1'b0) fail("pix_out_clk is not low a quarter period after pix_in_clk falls");
+  end
+
+  // segments of the output stream
+  function automatic void open_segment(input int release_at);
+    parser_restart();
+    input_savs.delete();
+    sav_delay = -1;
+    delay_check = 1'b1;
+    release_edge = release_at;
+    decode_count = 0;
+    decode_on = 1'b1;
+    stream_mode = 1;
+  endfunction
+
+  function automatic void close_segment(input bit cut);
+    decode_on = 1'b0;
+    if (!cut && delay_check && input_savs.size() != 0)
+      fail($sformatf("%0d input lines got no output line, the first from cycle %0d", input_savs.size(),
+                     input_savs[0] - stream_base));
+    if (!cut && line_open) fail("the output stream ends inside a line");
+    parser_restart();
+    input_savs.delete();
+  endfunction
+
+  function automatic void compare_stream(input int first, input int last, input int base, input string what);
+    int count;
+    int mismatches;
+    int pixel;
+    int latency;
+    int first_bad;
+    int unspecified;
+    count = last - first;
+    unspecified = 0;
+    mismatches = 0;
+    pixel = 0;
+    first_bad = -1;
+    for (int i = 0; i < count && i < expected_count; i++) begin
+      if (expected_mem[i][11:8] == 4'd3) begin
+        unspecified++;
+      end else if (received[first + i].value !== expected_mem[i][7:0]) begin
+        if (mismatches < 10)
+          $display("  %s byte %0d at cycle %0d: expected %02h (kind %0d), got %02h", what, i,
+                   received[first + i].cycle - base, expected_mem[i][7:0], expected_mem[i][11:8], received[first + i].value);
+        if (mismatches == 0) first_bad = i;
+        mismatches++;
+      end
+      if (expected_mem[i][11:8] == 4'd2) begin
+        if (received[first + i].value === expected_mem[i][7:0]) begin
+          latency = received[first + i].cycle - base - int'(pixels_mem[pixel]) - 16 * line_period;
+          if (latency_count == 0 || latency > latency_worst) latency_worst = latency;
+          latency_count++;
+        end
+        pixel++;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d bytes differ, the first is byte %0d at cycle %0d: expected %02h, got %02h", what, mismatches,
+                     first_bad, received[first + first_bad].cycle - base, expected_mem[first_bad][7:0],
+                     received[first + first_bad].value));
+    if (count < expected_count)
+      fail($sformatf("%s: %0d bytes received, %0d expected, the first missing is %02h (kind %0d)", what, count,
+                     expected_count, expected_mem[count][7:0], expected_mem[count][11:8]));
+    if (count > expected_count)
+      fail($sformatf("%s: %0d bytes received, %0d expected, the first extra is %02h at cycle %0d", what, count,
+                     expected_count, received[first + expected_count].value, received[first + expected_count].cycle - base));
+    note($sformatf("%s: %0d bytes compared, %0d differ, %0d of unspecified results not compared", what,
+                   (count < expected_count ? count : expected_count) - unspecified, mismatches, unspecified));
+  endfunction
+
+  // every line of the reset-free run but the last must be complete, the last may be cut
+  function automatic void compare_before(input int first, input int last, input int base);
+    int count;
+    count = last - first;
+    if (count < before_lines_end || count > before_count) begin
+      fail($sformatf("before the reset: %0d bytes received, the reset-free run gives %0d to %0d", count,
+                     before_lines_end, before_count));
+    end
+    for (int i = 0; i < count && i < before_count; i++)
+      if (before_mem[i][11:8] != 4'd3 && received[first + i].value !== before_mem[i][7:0]) begin
+        fail($sformatf("before the reset: byte %0d at cycle %0d is %02h, the reset-free run gives %02h", i,
+                       received[first + i].cycle - base, received[first + i].value, before_mem[i][7:0]));
+        return;
+      end
+    note($sformatf("before the reset: %0d of %0d bytes received and matching", count, before_count));
+  endfunction
+
+  // stimulus playback
+  // stimulus cycle 0 is the first rising edge of pix_in_clk with rst_n high
+  task automatic play_case(input bit release_reset);
+    int base;
+    int first;
+    int after_first;
+    int drain;
+    streaming = 1'b1;
+    allow(longint'(stimulus_count) + 4 * line_period + 4096);
+    @(negedge pix_in_clk);
+    base = edge_count + 1;
+    stream_base = base;
+    if (release_reset) rst_n = 1'b1;
+    first = received.size();
+    after_first = first;
+    open_segment(base);
+    for (int k = 0; k < stimulus_count; k++) begin
+      if (k != 0) @(negedge pix_in_clk);
+      if (k == reset_cycle) begin
+        rst_n = 1'b0;
+        close_segment(1'b1);
+        compare_before(first, received.size(), base);
+      end
+      if (reset_cycle >= 0 && k == reset_cycle + reset_length) begin
+        rst_n = 1'b1;
+        after_first = received.size();
+        open_segment(base + k);
+      end
+      drive_beat(stimulus_mem[k][16], stimulus_mem[k][15:0]);
+    end
+    @(negedge pix_in_clk);
+    drive_beat(1'b0, 16'h0000);
+    drain = 2 * line_period + 256;
+    repeat (drain) @(negedge pix_in_clk);
+    close_segment(1'b0);
+    stream_mode = 0;
+    compare_stream(after_first, received.size(), base, reset_cycle >= 0 ? "after the reset" : case_name);
+  endtask
+
+  // pixel bus traffic whose output is not judged
+  bit traffic_on = 1'b0;
+
+  task automatic background_traffic(input bit random_beats);
+    int k;
+    k = 0;
+    while (traffic_on) begin
+      @(negedge pix_in_clk);
+      if (!traffic_on) break;
+      if (random_beats && $urandom_range(0, 3) == 0) begin
+        drive_beat(1'($urandom_range(0, 1)), 16'($urandom));
+      end else begin
+        drive_beat(stimulus_mem[k][16], stimulus_mem[k][15:0]);
+        k = (k + 1) % stimulus_count;
+      end
+    end
+    drive_beat(1'b0, 16'h0000);
+  endtask
+
+  // tap model, to judge tdo
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  int tap_hold = 2;
+  bit jtag_check_on = 1'b0;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
+    case (state)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return mode ? UPDATE_IR : SHIFT_IR;
+      default:          return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // the tap leaves reset at the third rising edge after trst_n rises
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+      tap_hold <= 2;
+    end else if (tap_hold != 0) begin
+      tap_state <= TEST_LOGIC_RESET;
+      tap_hold <= tap_hold - 1;
+    end else begin
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    #(tck_period / 4.0);
+    if (jtag_check_on) begin
+      if (tap_state == SHIFT_DR || tap_state == SHIFT_IR) begin
+        if (tdo !== 1'b0 && tdo !== 1'b1) fail($sformatf("tdo is %b in %s", tdo, tap_state.name()));
+      end else begin
+        tdo_released: assert (tdo === 1'bz) else fail($sformatf("tdo is %b in %s, not high impedance", tdo, tap_state.name()));
+      end
+    end
+  end
+
+  // jtag host
+  int capture_edge = 0;
+  int update_edge = 0;
+
+  task automatic tck_cycle(input logic mode, input logic data, output logic sampled);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    #(tck_period / 4.0);
+    sampled = tdo;
+    @(posedge tck);
+  endtask
+
+  task automatic tck_idle(input int cycles);
+    logic unused;
+    repeat (cycles) tck_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic unused;
+    repeat (5) tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // each scan starts and ends in Run-Test/Idle
+  task automatic scan_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    logic unused;
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tck_cycle(i == 3, code[i], captured[i]);
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, not 0001", captured));
+  endtask
+
+  task automatic scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    data_out = '0;
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    capture_edge = edge_count;
+    for (int i = 0; i < length; i++) tck_cycle(i == length - 1, data_in[i], data_out[i]);
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    update_edge = edge_count;
+  endtask
+
+  task automatic read_idcode(input string when);
+    logic [63:0] value;
+    scan_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE %s reads %h, not %h", when, value[31:0], IDCODE));
+  endtask
+
+  // after trst_n rises, two edges pass with tms high and the third is the first accepted
+  task automatic first_access_idcode(input string when);
+    logic unused;
+    tms = 1'b1;
+    wait (trst_n === 1'b1);
+    repeat (2) @(posedge tck);
+    tck_cycle(1'b0, 1'b0, unused);
+    read_idcode(when);
+  endtask
+
+  task automatic pulse_trst();
+    @(negedge tck);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic set_request(input logic value, output int request_edge);
+    logic [63:0] unused;
+    scan_ir(IR_MBIST_CTRL);
+    scan_dr(1, {63'h0, value}, unused);
+    request_edge = update_edge;
+  endtask
+
+  // shifts in the level expected, so that the update leaves the request as it was
+  task automatic check_request(input logic expected, input string when);
+    logic [63:0] out;
+    scan_ir(IR_MBIST_CTRL);
+    scan_dr(1, {63'h0, expected}, out);
+    if (out[0] !== expected) fail($sformatf("MBIST_CTRL captures %b %s, expected %b", out[0], when, expected));
+  endtask
+
+  task automatic read_status(output logic [14:0] status);
+    logic [63:0] out;
+    scan_ir(IR_MBIST_STATUS);
+    scan_dr(15, 64'h0, out);
+    status = out[14:0];
+  endtask
+
+  // polls done with one-bit scans, the instruction already loaded
+  task automatic poll_done(input int limit_edge, output int idle_edge, output int done_edge);
+    logic [63:0] out;
+    idle_edge = -1;
+    done_edge = -1;
+    while (edge_count < limit_edge) begin
+      scan_dr(1, 64'h0, out);
+      if (out[0] === 1'b1) begin
+        done_edge = capture_edge;
+        return;
+      end
+      idle_edge = capture_edge;
+    end
+  endtask
+
+  function automatic string status_text(input logic [14:0] status);
+    return $sformatf("done %b pass %b", status[0], status[14:1]);
+  endfunction
+
+  // the faulty macro and its pass flag, from the model's plusarg
+  int fault_pass = -1;
+
+  function automatic int find_word(input string text, input string word);
+    for (int i = 0; i + word.len() <= text.len(); i++)
+      if (text.substr(i, i + word.len() - 1) == word) return i;
+    return -1;
+  endfunction
+
+  function automatic int pass_of_macro(input string path);
+    int at;
+    int bank;
+    at = find_word(path, "u_bank_");
+    if (at >= 0) begin
+      bank = 0;
+      at += 7;
+      if (at >= path.len() || path.getc(at) < "0" || path.getc(at) > "9") return -1;
+      while (at < path.len() && path.getc(at) >= "0" && path.getc(at) <= "9") begin
+        bank = bank * 10 + int'(path.getc(at)) - int'("0");
+        at++;
+      end
+      return bank <= 10 ? bank : -1;
+    end
+    if (find_word(path, "u_stats_1") >= 0) return 11;
+    if (find_word(path, "u_stats_2") >= 0) return 12;
+    if (find_word(path, "u_field") >= 0) return 13;
+    return -1;
+  endfunction
+
+  task automatic need_fault();
+    string path;
+    if (!$value$plusargs("sram_fault=%s", path)) begin
+      fail($sformatf("%s needs +sram_fault=<macro> for the SRAM model in tests/models", test_name));
+      finish_run();
+      return;
+    end
+    if (!$value$plusargs("fault_pass=%d", fault_pass)) fault_pass = pass_of_macro(path);
+    if (fault_pass < 0 || fault_pass > 13) begin
+      fail($sformatf("cannot tell the pass flag of %s, give +fault_pass=N", path));
+      finish_run();
+      return;
+    end
+    note($sformatf("stuck bit in %s, pass flag %0d", path, fault_pass));
+  endtask
+
+  // start of every run
+  task automatic power_on();
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    repeat (3) @(posedge tck);
+    monitor_on = 1'b1;
+    jtag_check_on = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    repeat (2) @(posedge tck);
+  endtask
+
+  task automatic release_pixel_reset();
+    @(negedge pix_in_clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge pix_in_clk);
+    clock_check_on = 1'b1;
+  endtask
+
+  // tests
+  task automatic test_stream();
+    load_case(case_name);
+    if (finished) return;
+    if (test_name == "reset_pixel" && reset_cycle < 0) fail($sformatf("case %s has no reset", case_name));
+    clock_check_on = 1'b1;
+    play_case(1'b1);
+  endtask
+
+  task automatic test_jtag();
+    logic [63:0] out;
+    logic [63:0] pattern;
+    logic [14:0] status;
+    allow(40000);
+    release_pixel_reset();
+    tms = 1'b1;
+    first_access_idcode("after trst_n");
+
+    scan_ir(IR_IDCODE);
+    scan_dr(40, 64'hC3, out);
+    if (out[31:0] !== IDCODE || out[39:32] !== 8'hC3)
+      fail($sformatf("40 bits through IDCODE give %h, expected C3%h", out[39:0], IDCODE));
+
+    for (int code = 0; code < 16; code++) begin
+      if (4'(code) == IR_IDCODE || 4'(code) == IR_MBIST_CTRL || 4'(code) == IR_MBIST_STATUS) continue;
+      pattern = 64'h0000_0000_0000_B6D3 ^ (64'(code) << 3);
+      scan_ir(4'(code));
+      scan_dr(17, pattern, out);
+      if (out[16:0] !== {pattern[15:0], 1'b0})
+        fail($sformatf("instruction %b: 17 bits through bypass give %h, expected %h", 4'(code), out[16:0], {pattern[15:0], 1'b0}));
+    end
+
+    tap_reset_by_tms();
+    read_idcode("after five tck edges with tms high");
+
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("status after trst_n reads %s", status_text(status)));
+    scan_dr(20, 64'h5A, out);
+    if (out[19:15] !== 5'h1A) fail($sformatf("status register is not 15 bits long: %h", out[19:0]));
+
+    check_request(1'b0, "after trst_n");
+    scan_dr(5, 64'h0E, out);
+    if (out[4:1] !== 4'hE) fail($sformatf("MBIST_CTRL is not one bit long: %b", out[4:0]));
+    tap_reset_by_tms();
+    read_idcode("after a second reset by tms");
+  endtask
+
+  task automatic check_bist_time(input int request_edge, input int idle_edge, input int done_edge, input string what);
+    int earliest;
+    int latest;
+    earliest = request_edge + BIST_DONE_EDGE + STATUS_LOAD_EDGES;
+    latest = earliest + 4 + BIST_LATE_MARGIN;
+    if (done_edge < 0) begin
+      fail($sformatf("%s: done not seen %0d clocks after the request", what, idle_edge - request_edge));
+      return;
+    end
+    note($sformatf("%s: status loaded between %0d and %0d clocks after the request", what,
+                   idle_edge - request_edge, done_edge - request_edge));
+    if (done_edge < earliest - 4)
+      fail($sformatf("%s: done seen %0d clocks after the request, before %0d", what, done_edge - request_edge,
+                     earliest - request_edge));
+    if (idle_edge > latest)
+      fail($sformatf("%s: done still 0 at %0d clocks after the request, later than %0d", what, idle_edge - request_edge,
+                     latest - request_edge));
+  endtask
+
+  task automatic test_mbist(input bit faulty);
+    logic [14:0] status;
+    logic [14:0] good;
+    int request_edge;
+    int idle_edge;
+    int done_edge;
+    int reset_edge;
+    int unused;
+
+    if (faulty) need_fault();
+    if (finished) return;
+    good = faulty ? {14'h3FFF & ~(14'h1 << fault_pass), 1'b1} : 15'h7FFF;
+    if (!faulty) load_case(case_name);
+    if (finished) return;
+    allow(3 * BIST_DONE_EDGE + 20000);
+    release_pixel_reset();
+    first_access_idcode("after trst_n");
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("status after trst_n reads %s", status_text(status)));
+    check_request(1'b0, "after trst_n");
+
+    // run with the sensor bus busy
+    set_request(1'b1, request_edge);
+    traffic_on = !faulty;
+    fork
+      if (!faulty) background_traffic(1'b0);
+    join_none
+    check_request(1'b1, "during the run");
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("status during the run reads %s", status_text(status)));
+    poll_done(request_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+    check_bist_time(request_edge, idle_edge, done_edge, "run");
+    read_status(status);
+    if (status !== good) fail($sformatf("status after the run reads %s, expected %s", status_text(status), status_text(good)));
+
+    if (faulty) begin
+      traffic_on = 1'b0;
+      set_request(1'b0, unused);
+      read_status(status);
+      if (status !== good) fail($sformatf("status after the request fell reads %s", status_text(status)));
+      return;
+    end
+
+    // a pixel reset in a run starts it again
+    set_request(1'b0, unused);
+    set_request(1'b1, request_edge);
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("status after a new request reads %s", status_text(status)));
+    wait (edge_count >= request_edge + 5000);
+    @(negedge pix_in_clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge pix_in_clk);
+    rst_n = 1'b1;
+    reset_edge = edge_count + 1;
+    poll_done(reset_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+    check_bist_time(reset_edge + 2, idle_edge, done_edge, "run after rst_n");
+    read_status(status);
+    if (status !== good) fail($sformatf("status after the second run reads %s", status_text(status)));
+
+    // reset by tms drops the request and keeps the status
+    traffic_on = 1'b0;
+    repeat (16) @(negedge pix_in_clk);
+    tap_reset_by_tms();
+    check_request(1'b0, "after five tck edges with tms high");
+    read_status(status);
+    if (status !== good) fail($sformatf("status after a reset by tms reads %s", status_text(status)));
+    repeat (16) @(negedge pix_in_clk);
+    play_case(1'b0);
+  endtask
+
+  task automatic test_bist_crossing();
+    logic [14:0] status;
+    logic [14:0] good;
+    logic [63:0] out;
+    int request_edge;
+    int idle_edge;
+    int done_edge;
+    int unused;
+    int first_offset;
+    int last_offset;
+    int step;
+    int cuts;
+    int hidden;
+    int loads;
+    bit cut;
+
+    need_fault();
+    if (finished) return;
+    good = {14'h3FFF & ~(14'h1 << fault_pass), 1'b1};
+    first_offset = -8;
+    last_offset = 16;
+    step = 2;
+    void'($value$plusargs("sweep_first=%d", first_offset));
+    void'($value$plusargs("sweep_last=%d", last_offset));
+    void'($value$plusargs("sweep_step=%d", step));
+    allow(longint'((last_offset - first_offset) / step + 2) * (BIST_DONE_EDGE + 1200));
+    release_pixel_reset();
+    first_access_idcode("after trst_n");
+
+    set_request(1'b1, request_edge);
+    scan_ir(IR_MBIST_STATUS);
+    poll_done(request_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+    check_bist_time(request_edge, idle_edge, done_edge, "uncut run");
+    read_status(status);
+    if (status !== good) fail($sformatf("uncut run gives %s, expected %s", status_text(status), status_text(good)));
+
+    cuts = 0;
+    hidden = 0;
+    for (int offset = first_offset; offset <= last_offset; offset += step) begin
+      set_request(1'b0, unused);
+      set_request(1'b1, request_edge);
+      scan_ir(IR_MBIST_STATUS);
+      loads = 0;
+      cut = 1'b0;
+      fork
+        begin
+          wait (edge_count >= request_edge + BIST_DONE_EDGE + offset);
+          @(negedge pix_in_clk);
+          rst_n = 1'b0;
+          repeat (3) @(negedge pix_in_clk);
+          rst_n = 1'b1;
+        end
+        begin
+          while (edge_count < request_edge + BIST_DONE_EDGE + offset + 200) begin
+            scan_dr(15, 64'h0, out);
+            status = out[14:0];
+            if (status[0] === 1'b1) begin
+              // a cut transfer may hide a pass but never show one
+              status_never_false_pass: assert ((status[14:1] & ~good[14:1]) == 14'h0)
+              else fail($sformatf("offset %0d: captured %s with a pass flag the run did not give", offset, status_text(status)));
+              loads++;
+              if (status != good) cut = 1'b1;
+            end else if (status !== 15'h0) begin
+              fail($sformatf("offset %0d: captured %s", offset, status_text(status)));
+            end
+          end
+        end
+      join
+      if (loads == 0) hidden++;
+      if (cut) cuts++;
+      note($sformatf("rst_n %0d clocks after done: last capture %s", offset, status_text(status)));
+    end
+    note($sformatf("bist crossing: %0d offsets, %0d hid the result, %0d showed a cut result",
+                   (last_offset - first_offset) / step + 1, hidden, cuts));
+    set_request(1'b0, unused);
+  endtask
+
+  task automatic test_reset_tap();
+    logic [63:0] out;
+    logic [14:0] status;
+    int request_edge;
+    int middle;
+    logic unused;
+
+    load_case(case_name);
+    if (finished) return;
+    clock_check_on = 1'b1;
+    first_access_idcode("after trst_n");
+    fork
+      play_case(1'b1);
+      begin
+        // trst_n in the middle of an IDCODE shift, while pixels stream
+        wait (streaming);
+        middle = edge_count + stimulus_count / 2;
+        while (edge_count < middle) read_idcode("while streaming");
+        tck_cycle(1'b1, 1'b0, unused);
+        tck_cycle(1'b0, 1'b0, unused);
+        tck_cycle(1'b0, 1'b0, unused);
+        repeat (10) tck_cycle(1'b0, 1'b1, unused);
+        pulse_trst();
+        first_access_idcode("after trst_n in a shift");
+        read_status(status);
+        if (status !== 15'h0) fail($sformatf("status after trst_n reads %s", status_text(status)));
+      end
+    join
+
+    // trst_n in a bist run
+    allow(2 * BIST_DONE_EDGE + 20000);
+    set_request(1'b1, request_edge);
+    traffic_on = 1'b1;
+    fork
+      background_traffic(1'b1);
+    join_none
+    wait (edge_count >= request_edge + 3000);
+    traffic_on = 1'b0;
+    repeat (16) @(negedge pix_in_clk);
+    pulse_trst();
+    first_access_idcode("after trst_n in a run");
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("status after trst_n in a run reads %s", status_text(status)));
+    wait (edge_count >= request_edge + BIST_DONE_EDGE + 200);
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("the run went on after trst_n: status %s", status_text(status)));
+    play_case(1'b0);
+  endtask
+
+  task automatic random_jtag(input int cycles);
+    logic unused;
+    int request_edge;
+    tck_idle(1);
+    if ($urandom_range(0, 1) != 0) set_request(1'b1, request_edge);
+    repeat (cycles) tck_cycle($urandom_range(0, 2) == 0, 1'($urandom), unused);
+  endtask
+
+  task automatic random_pixels(input int cycles);
+    int k;
+    int run;
+    k = $urandom_range(0, stimulus_count - 1);
+    while (cycles > 0) begin
+      run = $urandom_range(16, 2000);
+      case ($urandom_range(0, 2))
+        0: repeat (run) begin @(negedge pix_in_clk); drive_beat(1'b0, 16'h0000); end
+        1: repeat (run) begin @(negedge pix_in_clk); drive_beat(1'($urandom), 16'($urandom)); end
+        default: repeat (run) begin
+          @(negedge pix_in_clk);
+          drive_beat(stimulus_mem[k][16], stimulus_mem[k][15:0]);
+          k = (k + 1) % stimulus_count;
+        end
+      endcase
+      cycles -= run;
+    end
+  endtask
+
+  task automatic test_reset_both();
+    int seed;
+    int length;
+    logic [14:0] status;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load_case(case_name);
+    if (finished) return;
+    length = $urandom_range(2000, 20000);
+    allow(length + stimulus_count + 4 * line_period + 8192);
+    note($sformatf("seed %0d: %0d clocks of random activity", seed, length));
+    release_pixel_reset();
+    stream_mode = 2;
+    fork
+      random_pixels(length);
+      random_jtag(length / 4);
+    join
+
+    // both resets at once
+    @(negedge pix_in_clk);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    received.delete();
+    parser_restart();
+    drive_beat(1'b0, 16'h0000);
+    repeat (2) @(negedge pix_in_clk);
+    fork
+      play_case(1'b1);
+      begin
+        #(2.0 * tck_period);
+        trst_n = 1'b1;
+        first_access_idcode("after both resets");
+        read_status(status);
+        if (status !== 15'h0) fail($sformatf("status after both resets reads %s", status_text(status)));
+      end
+    join
+  endtask
+
+  initial begin : main
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+      disable main;
+    end
+    void'($value$plusargs("cases=%s", cases_dir));
+    case (test_name)
+      "reset_tap", "mbist": case_name = "extremes";
+      "reset_both": case_name = "config";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    note($sformatf("test %s", test_name));
+    power_on();
+    case (test_name)
+      "workload", "config", "edge_480", "edge_472", "errors", "extremes", "reset_pixel": test_stream();
+      "reset_tap": test_reset_tap();
+      "reset_both": test_reset_both();
+      "jtag": test_jtag();
+      "mbist": test_mbist(1'b0);
+      "mbist_fault": test_mbist(1'b1);
+      "bist_crossing": test_bist_crossing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
