@@ -1,0 +1,62 @@
+include = "signoff/felsite_chip.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/felsite_chip.v"
+def = "build/pnr/6_final.def"
+gds = "build/final/felsite_chip.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# the fault runs need a stuck bit chosen by plusarg
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tests/models/sram_macro_model.sv", "tests/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tests/models/sram_macro_model.sv", "tests/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "board reset, released through the pixel reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+modes = ["func", "bist"]
+reason = "JTAG reset, released through the tck reset synchronizer"
+
+[[inserted]]
+hold = { test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout scripts; test_mode 0 holds the scan enable off"
+
+[power]
+workload = "test=workload"
