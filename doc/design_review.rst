@@ -27,7 +27,8 @@ second one. Test names are bench runs (``test=...``, see
        8t + 15 of that count; neighbours outside the frame are replaced by
        the frame's first or last row.
      - ``test=edge_480`` and ``test=edge_472`` against the model on a scene
-       that varies by tile row, and the field-order assertion
+       that varies by tile row; the model's slot-accurate field memory,
+       which turns a late read into a wrong result
    * - R2
      - With one register stage per channel, banks returned reads after 4 to
        9 clocks, so a read crossing a bank boundary sampled an idle bus; a

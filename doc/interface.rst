@@ -327,8 +327,8 @@ Requests that meet
    * - field entry
      - smoother write of row ``t`` and pass-two read of row ``t - 2`` (same
        slot)
-     - pass two reads column ``c`` before the smoother writes it; the
-       testbench asserts the order
+     - pass two reads column ``c`` (at line time ``32 c - 13`` and
+       ``32 c - 5``) before the smoother writes it (at ``32 c + 93``)
    * - configuration
      - packet write and a unit's shadow copy
      - a write lands in the master register at once; a unit uses the value

@@ -211,8 +211,10 @@ line ``8 t + 15`` while pass two still reads it for pixel row ``8 t - 1``.
 The smoother writes column ``c`` only after pass one has finished tile
 ``(t + 1, c + 1)``, and pass two has fetched column ``c`` of row ``t - 2``
 before it starts pixel ``8 c - 4`` of that row, so every read sees the row
-that it needs. This ordering is a requirement and the testbench asserts it
-for every field read.
+that it needs. This ordering is a requirement. The reference model keeps
+the field and statistics memories slot by slot with these times, so a read
+after the overwrite changes the results of rows ``8 t - 1``, which every
+streaming run compares at the pins.
 
 CORDIC
 ------
@@ -402,7 +404,7 @@ input beat 16 line periods later. The bound is 16 line periods plus 64
 pixel clocks from the last input beat of a pixel to the last output beat of
 its result.
 
-.. list-table:: Pass-two budget at 16 iterations
+.. list-table:: Pass-two latency with N iterations
    :header-rows: 1
 
    * - stage
@@ -413,21 +415,27 @@ its result.
      - 2
    * - request bus, bank access, capture and read bus (every bank)
      - 8
-   * - field interpolation and subtraction
-     - 6
-   * - CORDIC, two frequencies two clocks apart
-     - 21
+   * - field interpolation
+     - 2
+   * - subtraction
+     - 2
+   * - CORDIC, four components a pixel, two frequencies two clocks apart
+     - N + 3
    * - unwrap, depth and flags
-     - 8
+     - 5
    * - formatter to the fourth beat
-     - 6
+     - 5
    * - total
-     - 53
+     - N + 29
 
-Each iteration above 16 costs a clock, so 18 iterations leave 9 clocks of
-the 64. One result leaves every four clocks over the active part of each
-line, which is 25 Mpixel/s: a 640 x 480 frame with a line period of 2,632
-clocks and 40 blanking lines takes 13.7 ms, which allows 73 frames/s.
+The budget of the plan was 53 clocks at 16 iterations; the design needs
+45 at 16 and 47 at 18, so 17 clocks of the 64 are left at 18 iterations.
+Interpolation and subtraction handle I1, Q1, I2 and Q2 on four consecutive
+clocks through one datapath, which feeds the CORDIC the two frequencies of
+a pixel two clocks apart. One result leaves every four clocks over the
+active part of each line, which is 25 Mpixel/s: a 640 x 480 frame with a
+line period of 2,632 clocks and 40 blanking lines takes 13.7 ms, which
+allows 73 frames/s.
 
 Memories
 --------
@@ -480,7 +488,9 @@ Clocks, resets and modes
      - 10 ns
      - forwarded with the host bus, in phase with ``pix_clk``
 
-``tck`` is asynchronous to ``pix_clk``. The only crossings are the two
+In test mode ``tck`` replaces ``pix_clk`` at every register, and
+``pix_out_clk`` then follows ``tck``. ``tck`` is asynchronous to
+``pix_clk``. The only crossings are the two
 resets, the BIST request (from ``tck`` to ``pix_clk``, a level through a
 two-stage synchronizer) and the BIST status (done through a synchronizer,
 the pass flags qualified by it).
