@@ -1,0 +1,129 @@
+SHELL := /bin/bash
+DESIGN ?= design.json
+THREADS ?= 4
+BUILD ?= build
+SIGNOFF_CONFIG ?= signoff/felsite_chip.toml
+
+SYNTH_DIR = $(BUILD)/synth
+PNR_DIR = $(BUILD)/pnr
+CHECK_DIR = $(BUILD)/checks
+STAMPS = $(BUILD)/stamps
+
+FUNC_SDC = constraints/func.sdc
+MODES = func shift bist
+SDC_FILES = $(wildcard constraints/*.sdc)
+SETTINGS = flow/settings.tcl
+
+.PHONY: all synth floorplan scan pdn place check-constraints equivalence early check-floorplan bench model ci signoff FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# design files
+$(BUILD)/design.mk: $(DESIGN) FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("TOP :=", d["top"]); print("RTL_FILES :=", *d["files"]); print("MACROS :=", *d["macros"]); \
+	  print("CLOCK_PORTS :=", *[clock["port"] for clock in d["clocks"]])' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+-include $(BUILD)/design.mk
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST = $(PNR_DIR)/3_3_detail_place.v
+
+include tools/tools.mk
+
+# A stamp holds the sums of a step's inputs and is written only when they change, so steps follow content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@test -n "$(TOP)" || { echo "$(DESIGN) names no design"; exit 1; }
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(PDK_ROOT) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: $(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(MACROS))
+
+$(STAMPS)/2_1_floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pad_order.csv $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+$(STAMPS)/2_2_scan_swap.sha: $(PNR_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(call stamp)
+$(STAMPS)/2_3_pdn.sha: $(PNR_DIR)/2_2_scan_swap.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(call stamp)
+$(STAMPS)/3_1_global_place.sha: $(PNR_DIR)/2_3_pdn.odb flow/global_place.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+$(STAMPS)/3_2_scan_stitch.sha: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+$(STAMPS)/3_3_detail_place.sha: $(PNR_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+$(STAMPS)/checks.sha: $(PNR_DIR)/3_3_detail_place.odb constraints/check_constraints.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp,$(MODES))
+$(STAMPS)/equivalence.sha: $(PLACED_NETLIST) $(DESIGN) $(RTL_FILES) $(SYNTH_NETLIST) tools/tools.mk $(EQ_INPUTS) FORCE
+	$(call stamp,$(CLOCK_PORTS))
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+# floorplan to detailed placement
+$(PNR_DIR)/2_1_floorplan.odb $(PNR_DIR)/2_1_floorplan.def &: $(STAMPS)/2_1_floorplan.sha
+	$(call pnr_stage,2_1_floorplan,flow/floorplan.tcl)
+$(PNR_DIR)/2_2_scan_swap.odb $(PNR_DIR)/2_2_scan_swap.def &: $(STAMPS)/2_2_scan_swap.sha
+	$(call pnr_stage,2_2_scan_swap,flow/scan_swap.tcl)
+	@grep '^scan swap:' $(PNR_DIR)/2_2_scan_swap.log
+$(PNR_DIR)/2_3_pdn.odb $(PNR_DIR)/2_3_pdn.def &: $(STAMPS)/2_3_pdn.sha
+	$(call pnr_stage,2_3_pdn,flow/pdn.tcl)
+$(PNR_DIR)/3_1_global_place.odb $(PNR_DIR)/3_1_global_place.def &: $(STAMPS)/3_1_global_place.sha
+	$(call pnr_stage,3_1_global_place,flow/global_place.tcl)
+$(PNR_DIR)/3_2_scan_stitch.odb $(PNR_DIR)/3_2_scan_stitch.def &: $(STAMPS)/3_2_scan_stitch.sha
+	$(call pnr_stage,3_2_scan_stitch,flow/scan_stitch.tcl)
+	@grep '^scan ' $(PNR_DIR)/3_2_scan_stitch.log
+$(PNR_DIR)/3_3_detail_place.odb $(PNR_DIR)/3_3_detail_place.def $(PLACED_NETLIST) &: $(STAMPS)/3_3_detail_place.sha
+	$(call pnr_stage,3_3_detail_place,flow/detail_place.tcl)
+
+floorplan: $(PNR_DIR)/2_1_floorplan.odb
+scan: $(PNR_DIR)/2_2_scan_swap.odb
+pdn: $(PNR_DIR)/2_3_pdn.odb
+place: $(PNR_DIR)/3_3_detail_place.odb
+
+# Every endpoint must be timed in some mode.
+$(CHECK_DIR)/pass: $(STAMPS)/checks.sha
+	$(call pnr_check,$(PNR_DIR)/3_3_detail_place.odb)
+	@sort -u $(CHECK_DIR)/func.endpoints > $(CHECK_DIR)/untimed
+	@for mode in $(MODES); do sort -u $(CHECK_DIR)/$$mode.endpoints | comm -12 $(CHECK_DIR)/untimed - > $(CHECK_DIR)/both; mv $(CHECK_DIR)/both $(CHECK_DIR)/untimed; done
+	@if [ -s $(CHECK_DIR)/untimed ]; then echo "endpoints untimed in every mode:"; head -n 20 $(CHECK_DIR)/untimed; exit 1; fi
+	@echo "constraints: every endpoint is timed in some mode"
+	@touch $@
+check-constraints: $(CHECK_DIR)/pass
+
+# equivalence of the placed, scan stitched netlist with the RTL
+equivalence: $(EQ_RUN)/pass
+
+# sign-off
+early: $(PNR_DIR)/3_3_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+check-floorplan: $(PNR_DIR)/3_3_detail_place.def
+	python3 scripts/check_floorplan.py --def $<
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+bench:
+	$(BENCH) --threads $(THREADS)
+
+# the model's self-checks, then the cases that the bench plays
+model:
+	python3 -m unittest tests/test_model.py
+	python3 tests/gen_cases.py
+
+# what CI runs
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	$(MAKE) place
+	$(MAKE) check-constraints
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	@echo "ci: 6 passed, 0 failed"
+
+FORCE:
