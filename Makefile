@@ -14,7 +14,7 @@ MODES = func shift bist
 SDC_FILES = $(wildcard constraints/*.sdc)
 SETTINGS = flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place check-constraints equivalence early check-floorplan bench model ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place place-report check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -99,6 +99,14 @@ check-constraints: $(CHECK_DIR)/pass
 equivalence: $(EQ_RUN)/pass
 
 # sign-off
+# setup and hold of the placed design at the slow and fast corners
+place-report: $(PNR_DIR)/3_3_detail_place.odb
+	for corner in slow fast; do \
+	  BUILD=$(PNR_DIR) STAGE=3_3_detail_place CORNER=$$corner SDC=$(FUNC_SDC) \
+	    $(PNR) flow/report_corner.tcl > $(PNR_DIR)/3_3_report_$$corner.log 2>&1 || { tail -n 30 $(PNR_DIR)/3_3_report_$$corner.log; exit 1; }; \
+	  grep -E '^corner|^worst slack|^tns' $(PNR_DIR)/3_3_report_$$corner.log; \
+	done
+
 early: $(PNR_DIR)/3_3_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
@@ -120,10 +128,11 @@ model:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) place
+	$(MAKE) place-report
 	$(MAKE) check-constraints
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 FORCE:

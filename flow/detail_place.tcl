@@ -16,6 +16,7 @@ set_dont_touch [get_nets -of_objects [get_ports *]]
 # stitched chains and the scan enable tree
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.1
 
 detailed_placement
 optimize_mirroring

@@ -124,7 +124,27 @@ foreach half {west east} {
     set index [llength $chains]
     set pad [[lindex [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] 0] getInst]
     set box [$pad getBBox]
-    lappend chains [walk $band [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set chain [walk $band [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+
+    # A port register at the tail would also drive the long scan_out wire and slow its functional output, so the
+    # tail moves ahead until it is a register whose output reaches no pad.
+    set end [expr {[llength $chain] - 1}]
+    while {$end > 0} {
+      set q_net [[[$block findInst [lindex $chain $end]] findITerm Q] getNet]
+      set drives_pad 0
+      if {$q_net ne "NULL"} {
+        foreach iterm [$q_net getITerms] {
+          if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_pad 1
+          }
+        }
+      }
+      if {!$drives_pad && ![regexp {\.stage_0(\$.*)?$} [lindex $chain $end]]} {
+        break
+      }
+      incr end -1
+    }
+    lappend chains [concat [lrange $chain 0 [expr {$end - 1}]] [lrange $chain [expr {$end + 1}] end] [list [lindex $chain $end]]]
   }
 }
 
