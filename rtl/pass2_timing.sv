@@ -63,13 +63,11 @@ module pass2_timing (
             pending_tile_row    <= 3'd0;
             pending_slot        <= 5'd0;
             pending_width_tiles <= 7'd0;
-            pending_frame_end   <= 1'b0;
         end else if (line_end) begin
             pending_y           <= desc_y;
             pending_tile_row    <= desc_tile_row;
             pending_slot        <= desc_slot;
             pending_width_tiles <= desc_width_tiles;
-            pending_frame_end   <= desc_frame_end;
         end
     end
 
@@ -82,6 +80,14 @@ module pass2_timing (
             pending_active <= 1'b0;
         end else if (line_end) begin
             pending_active <= desc_active;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_frame_end <= 1'b0;
+        end else if (line_end) begin
+            pending_frame_end <= desc_frame_end;
         end
     end
 
@@ -101,12 +107,17 @@ module pass2_timing (
         .gated_clk  (history_clk)
     );
 
-    // the active bits qualify the rest and stay on the free-running clock
+    // The active bits qualify the rest. The frame-end bits mark inactive lines,
+    // where nothing qualifies them, so they stay on the free-running clock here
+    // and in the pending descriptor. Behind the gate, which is closed throughout
+    // reset, they keep their start value when the reset has no falling edge.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            history_active <= '0;
+            history_active    <= '0;
+            history_frame_end <= '0;
         end else if (line_start) begin
-            history_active <= {history_active[15:1], line_end ? desc_active : pending_active};
+            history_active    <= {history_active[15:1], line_end ? desc_active : pending_active};
+            history_frame_end <= {history_frame_end[15:1], line_end ? desc_frame_end : pending_frame_end};
         end
     end
 
@@ -116,13 +127,11 @@ module pass2_timing (
             history_tile_row    <= '0;
             history_slot        <= '0;
             history_width_tiles <= '0;
-            history_frame_end   <= '0;
         end else if (line_start) begin
             history_y           <= {history_y[15:1], line_end ? desc_y : pending_y};
             history_tile_row    <= {history_tile_row[15:1], line_end ? desc_tile_row : pending_tile_row};
             history_slot        <= {history_slot[15:1], line_end ? desc_slot : pending_slot};
             history_width_tiles <= {history_width_tiles[15:1], line_end ? desc_width_tiles : pending_width_tiles};
-            history_frame_end   <= {history_frame_end[15:1], line_end ? desc_frame_end : pending_frame_end};
         end
     end
 
