@@ -5,9 +5,9 @@ The top-level testbench ``tests/tb/felsite_tb.sv`` (module ``felsite_tb``)
 drives ``felsite_chip`` at its pins, as the instance ``dut``, and judges only
 what the pins show. Streaming runs play the vectors that ``tests/gen_cases.py``
 writes from the reference model and compare every host byte with them. The
-TAP and memory BIST runs drive the JTAG port as a host would. ``test_mode``
-and ``scan_in`` are held at 0 in every run, because the scan chains are
-checked separately.
+TAP and memory BIST runs drive the JTAG port as a host would. ``scan_in`` is
+held at 0 in every run, because the scan chains are checked separately, and
+``test_mode`` is raised only in ``jtag``, to check the clocks of test mode.
 
 A run prints ``BENCH PASS`` as its last line when every check passed, and
 ``BENCH FAIL`` with the first failure and the error count otherwise. Every
@@ -44,7 +44,7 @@ models in ``tests/models`` take the place of the kit's, because the runs
    * - ``+case=NAME``
      - the run's name
      - case played; ``extremes`` for ``reset_tap`` and ``mbist``, ``config``
-       for ``reset_both``
+       for ``reset_both``, ``wide_row`` for ``jtag``
    * - ``+cases=DIR``
      - ``tests/cases``
      - folder of the cases
@@ -60,7 +60,7 @@ models in ``tests/models`` take the place of the kit's, because the runs
      - from the path
      - pass flag of the faulty macro
    * - ``+sweep_first=N``, ``+sweep_last=N``, ``+sweep_step=N``
-     - -8, 16, 2
+     - -4, 12, 1
      - ``rst_n`` offsets of ``bist_crossing``, in pixel clocks after the edge
        at which done rises
    * - ``+period_ns=P``
@@ -134,12 +134,70 @@ it must match ``expected_before.hex`` from its start. The reset may cut the
 last of those lines, so the bytes sent before it must reach at least the
 start of that line and may stop anywhere inside it.
 
+Cases
+-----
+
+Every case starts with 16 idle clocks and ends with 17 blanking lines, so
+that the last line of a case is replayed, and 256 idle clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - case
+     - raster
+     - contents
+   * - ``workload``
+     - 128 x 32, period 584
+     - three frames with two blanking lines between them, random words with
+       saturated samples, full-scale tiles and a tile of small samples
+   * - ``config``
+     - 64 x 24, period 344
+     - two frames and, between them, one packet that writes every register,
+       with a malformed pair, a wrong tag and an unknown address. The
+       blanking lines before the first frame, between the frames and right
+       after the last one have F = 1, which starts no frame
+   * - ``edge_480``
+     - 64 x 480, period 328
+     - one frame of the greatest height at the least horizontal blanking
+   * - ``edge_472``
+     - 64 x 472 and 64 x 24, period 328
+     - two frames with one blanking line between them
+   * - ``errors``
+     - 64 wide, period 352
+     - a packet with a single trailing beat and a code with wrong protection
+       bits before a normal frame, a frame of width 60 whose row 0 ends at
+       the next SAV because its EAV has a wrong protection bit, a frame with
+       a width mismatch in row 5, one with a gap in ``pix_in_valid`` in row
+       17, and a code with halves that differ, a malformed pair to
+       ``GAIN_1`` and a write of ``GAIN_2`` with bit 6 at 0 before a last
+       normal frame
+   * - ``reset_pixel``
+     - 64 wide, period 328
+     - ``rst_n`` for 3 clocks in row 10 of the second frame, then two more
+       frames from the first cycle allowed
+   * - ``extremes``
+     - 64 x 16, period 328
+     - every register at an extreme value, full-scale and saturated tiles
+   * - ``wide_row``
+     - 64 x 24, 656 x 16 and 64 x 16, period 2,696
+     - a frame, one blanking line, a rejected frame of 656 pixels a row,
+       one blanking line and a frame that is processed normally
+
+In ``wide_row`` the rejected frame's row 0 comes six lines before the
+smoother computes field row 2 of the first frame, in line 31 counted from
+that frame's row 0. The row takes tile row index 3, so its columns 80 and 81
+would fall at the entries ``(s mod 3) * 80 + c`` of tile row 1 if they were
+taken in, and rows 16 to 23 of the first frame would change. The line period
+is ``4 W + 72`` for the wide rows.
+
 Runs
 ----
 
 The first six runs play their own case from the first release of ``rst_n``.
 ``+test=extremes`` plays that case in the same way, and the case is also
-played in ``reset_tap`` and ``mbist``.
+played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
+``wide_row``.
 
 .. list-table::
    :header-rows: 1
@@ -177,22 +235,34 @@ played in ``reset_tap`` and ``mbist``.
        register, all thirteen bypass codes with a 17-bit pattern delayed by
        one bit, IDCODE after a reset by ``tms``, status 0 after ``trst_n``
        with a 15-bit register, a 1-bit ``MBIST_CTRL`` that captures the
-       request
+       request. Then ``test_mode`` at 1 with ``rst_n`` and ``trst_n`` low,
+       where ``pix_out_clk`` must follow ``tck`` at three points in each
+       half period for eight periods, ``test_mode`` back to 0 with both
+       resets still low, IDCODE at the first edge allowed after ``trst_n``,
+       and the case played from the release of ``rst_n``
    * - ``+test=mbist``
      - a run with the case streaming on the ignored sensor bus: request
        captured, status 0 during the run, the load time of the status and all
-       14 pass flags. Then a new request, ``rst_n`` 5,000 clocks into the
-       run, and a run that restarts from the release. Then a reset by
-       ``tms``, which drops the request and keeps the status, and the case
-       played and compared
+       14 pass flags. Then ``rst_n`` with the request still high, which
+       restarts the run, and the status of the completed run read right
+       after the release and 1,000 clocks later. Then a new request,
+       ``rst_n`` 5,000 clocks into the run, and a run that restarts from the
+       release. Then a reset by ``tms``, which drops the request and keeps
+       the status, and the case played and compared
    * - ``+test=mbist_fault +sram_fault=...``
      - one run with a stuck bit: the load time and exactly that macro's pass
-       flag at 0, kept after the request falls
+       flag at 0, kept after the request falls. Then a second run with no
+       reset between them, checked in the same way, and a third whose
+       request falls at the ``tck`` edge that first samples done (see `BIST
+       timing`_): the status must stay 0, because it loads only while the
+       request is high
    * - ``+test=bist_crossing +sram_fault=...``
      - an uncut run checked as in ``mbist_fault``, then one run per offset
        with ``rst_n`` pulsed for 3 clocks at that offset from the edge at
        which done rises, the status read every 20 ``tck`` periods until 200
-       clocks after the pulse
+       clocks after the pulse. Every capture with done, and the last one,
+       must show the status that `BIST timing`_ gives for the time of the
+       pulse
 
 The list for ``design.json`` is the following twelve entries. The fault in
 ``mbist_fault`` is found only by the last read of March C-, so the run also
@@ -213,20 +283,31 @@ shows that the controller waits for the last compare.
    +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
    +test=bist_crossing +sram_fault=u_field.u_macro
 
-Together they simulate about 770,000 pixel clocks, of which ``edge_480``,
-``edge_472`` and ``bist_crossing`` take 480,000.
+Together they simulate about 1,050,000 pixel clocks, of which ``edge_480``,
+``edge_472``, ``jtag`` and ``bist_crossing`` take 740,000.
 
 BIST timing
 -----------
 
 The request is taken at the rising edge of ``tck`` that leaves Update-DR,
 and done rises at the 10,247th pixel clock edge after it (:doc:`test`). The
-status register loads at the third ``tck`` edge after that, which is 8 pixel
-clocks later with the phases above. The status is polled with one-bit scans
+first ``tck`` edge after that samples done into the synchronizer, one pixel
+clock later with the phases above, and the third loads the status register,
+9 pixel clocks after done rises. The status is polled with one-bit scans
 every 6 ``tck`` periods. A capture that shows done earlier than 4 clocks
 before the load fails the run, and so does one that shows no done more than
 12 clocks after it. After ``rst_n`` the same window is counted from 2 clocks
 after the release.
+
+In ``bist_crossing`` the bench takes these two ``tck`` edges from its own
+clocks and compares them with the time at which ``rst_n`` falls, half a
+pixel period after the edge at the offset. A reset before the sampling edge
+clears done before the TAP sees it, so the status stays 0. A reset between
+the sampling edge and the load lets the load happen with the pass flags
+already at 0, so the status shows done with every pass flag 0. A later reset
+leaves the full result. With the phases above, offsets of 0 and below hide
+done, offsets 1 to 8 give done without a pass, and offsets of 9 and above
+give the result of the run.
 
 Checks
 ------
@@ -325,5 +406,8 @@ Not checked
   once, from the middle of a run.
 - The CORDIC iteration count in ``info.hex`` is printed but not compared
   with the design's parameter.
-- Scan, ``test_mode`` and the current drawn by BIST (R7) are not part of
-  this bench.
+- Scan shift and capture, test mode apart from its clocks, and the current
+  drawn by BIST (R7) are not part of this bench.
+- No case has two frames that end within 16 lines of each other, so a
+  status packet still waiting to be sent when the next frame ends is not
+  checked.

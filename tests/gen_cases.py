@@ -28,10 +28,11 @@ class Stream:
             beat = self.junk.randrange(0x10000) if self.junk else 0
             self.cycles.append((0, beat))
 
-    def line(self, f, v, beats, gap=None):
+    def line(self, f, v, beats, gap=None, eav=None):
         start = len(self.cycles)
-        body = (code_beats(model.sync_code(f, v, 0)) + list(beats)
-                + code_beats(model.sync_code(f, v, 1)))
+        if eav is None:
+            eav = model.sync_code(f, v, 1)
+        body = code_beats(model.sync_code(f, v, 0)) + list(beats) + code_beats(eav)
         for index, beat in enumerate(body):
             if gap is not None and index == gap[0]:
                 self.idle(gap[1])
@@ -42,18 +43,19 @@ class Stream:
         self.idle(self.period - used)
         return start
 
-    def row(self, words, first=False, gap=None):
+    def row(self, words, first=False, gap=None, eav=None):
         beats = [word >> 16 * k & 0xFFFF for word in words for k in range(4)]
-        return self.line(int(first), 0, beats, gap)
+        return self.line(int(first), 0, beats, gap, eav)
 
-    def blanking(self, beats=()):
-        return self.line(0, 1, beats)
+    def blanking(self, beats=(), f=0):
+        return self.line(f, 1, beats)
 
-    def frame(self, rows, gaps=None):
+    def frame(self, rows, gaps=None, eavs=None):
         starts = []
         for y, words in enumerate(rows):
             gap = gaps.get(y) if gaps else None
-            starts.append(self.row(words, y == 0, gap))
+            eav = eavs.get(y) if eavs else None
+            starts.append(self.row(words, y == 0, gap, eav))
         return starts
 
 
@@ -213,11 +215,13 @@ def case_config():
     width, height, period = 64, 24, 4 * 64 + 88
     stream = Stream(period)
     stream.idle(LEAD_IN)
-    stream.blanking()
+
+    # blanking lines with F = 1 start no frame
+    stream.blanking(f=1)
     stream.frame(config_scene(width, height, 4, rng))
     bad_guard = write_pair(register("GAIN_2"), 0x0033)
     bad_guard[0] ^= 0x8000
-    stream.blanking(packet(
+    stream.blanking(f=1, beats=packet(
         write_pair(register("FREQ_RATIO"), 0xABC0),
         write_pair(register("GAIN_1"), 0x12C8),
         bad_guard,
@@ -231,7 +235,8 @@ def case_config():
         write_pair(register("CONTROL"), 0xFFFC),
     ))
     stream.frame(config_scene(width, height, 1, rng))
-    for _ in range(TAIL):
+    stream.blanking(f=1)
+    for _ in range(TAIL - 1):
         stream.blanking()
     stream.idle(RUN_OUT)
     return {"cycles": stream.cycles, "period": period}
@@ -288,8 +293,8 @@ def case_errors():
     stream.blanking()
     stream.blanking()
 
-    # illegal width
-    stream.frame(row_scene(60, 16, 4, rng))
+    # illegal width, and row 0 ended by the next sav because its eav is corrupt
+    stream.frame(row_scene(60, 16, 4, rng), eavs={0: model.sync_code(1, 0, 1) ^ 0x02})
     stream.blanking()
     stream.blanking()
 
@@ -305,17 +310,37 @@ def case_errors():
     stream.blanking()
     stream.blanking()
 
-    # halves that differ, a malformed pair, then a normal frame
+    # halves that differ, a malformed pair and a new GAIN_2, then a normal frame
     halves = model.sync_code(0, 1, 1)
     stream.blanking([0xFFFF, 0x0000, 0x0000, halves << 8 | (halves ^ 0x10)])
-    malformed = write_pair(register("GAIN_1"), 0x0040)
+    malformed = write_pair(register("GAIN_1"), 0x0021)
     malformed[1] ^= 0x0080
-    stream.blanking(packet(malformed, write_pair(register("RESIDUAL_THRESHOLD"), 8192)))
+    stream.blanking(packet(malformed, write_pair(register("RESIDUAL_THRESHOLD"), 8192),
+                           write_pair(register("GAIN_2"), 0x0025)))
     stream.frame(row_scene(width, 16, 4, rng, seed_shift=0.6))
     for _ in range(TAIL):
         stream.blanking()
     stream.idle(RUN_OUT)
     return {"cycles": stream.cycles, "period": period, "unspecified": (16 + 24) * width}
+
+
+def case_wide_row():
+    rng = random.Random(801)
+    width, wide, period = 64, 656, 4 * 656 + 72
+    stream = Stream(period)
+    stream.idle(LEAD_IN)
+    stream.blanking()
+    stream.frame(row_scene(width, 24, 4, rng))
+    stream.blanking()
+
+    # rejected frame wider than 640, its row 0 within the last field row's reads of the frame before
+    stream.frame([[random_word(rng, 0.0) for _ in range(wide)] for _ in range(16)])
+    stream.blanking()
+    stream.frame(row_scene(width, 16, 4, rng, seed_shift=0.5))
+    for _ in range(TAIL):
+        stream.blanking()
+    stream.idle(RUN_OUT)
+    return {"cycles": stream.cycles, "period": period}
 
 
 def case_reset_pixel():
@@ -382,6 +407,7 @@ CASES = {
     "errors": case_errors,
     "reset_pixel": case_reset_pixel,
     "extremes": case_extremes,
+    "wide_row": case_wide_row,
 }
 
 

@@ -14,7 +14,7 @@ module felsite_tb;
 
   // bist timing in pixel clock edges after the request update
   localparam int BIST_DONE_EDGE = 10247;
-  localparam int STATUS_LOAD_EDGES = 8;
+  localparam int STATUS_LOAD_EDGES = 9;
   localparam int BIST_LATE_MARGIN = 8;
 
   localparam int LATENCY_LIMIT = 64;
@@ -873,6 +873,8 @@ module felsite_tb;
     logic [63:0] out;
     logic [63:0] pattern;
     logic [14:0] status;
+    load_case(case_name);
+    if (finished) return;
     allow(40000);
     release_pixel_reset();
     tms = 1'b1;
@@ -905,6 +907,47 @@ module felsite_tb;
     if (out[4:1] !== 4'hE) fail($sformatf("MBIST_CTRL is not one bit long: %b", out[4:0]));
     tap_reset_by_tms();
     read_idcode("after a second reset by tms");
+
+    check_test_clock();
+    first_access_idcode("after test mode");
+    play_case(1'b1);
+  endtask
+
+  // test mode, pix_out_clk sampled three times in each half period of tck,
+  // where pix_in_clk would show both levels
+  task automatic check_test_clock();
+    int wrong;
+    @(negedge pix_in_clk);
+    rst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b0;
+    clock_check_on = 1'b0;
+    repeat (2) @(negedge tck);
+    test_mode = 1'b1;
+    repeat (2) @(negedge tck);
+    wrong = 0;
+    repeat (8) begin
+      @(posedge tck);
+      repeat (3) begin
+        #(tck_period / 8.0);
+        if (pix_out_clk !== 1'b1) wrong++;
+      end
+      @(negedge tck);
+      repeat (3) begin
+        #(tck_period / 8.0);
+        if (pix_out_clk !== 1'b0) wrong++;
+      end
+    end
+    if (wrong != 0) fail($sformatf("test mode: pix_out_clk differs from tck at %0d of 48 samples", wrong));
+
+    // back to function mode with both resets held
+    @(negedge tck);
+    test_mode = 1'b0;
+    tms = 1'b1;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    clock_check_on = 1'b1;
   endtask
 
   task automatic check_bist_time(input int request_edge, input int idle_edge, input int done_edge, input string what);
@@ -929,11 +972,14 @@ module felsite_tb;
   task automatic test_mbist(input bit faulty);
     logic [14:0] status;
     logic [14:0] good;
+    logic [63:0] out;
     int request_edge;
     int idle_edge;
     int done_edge;
     int reset_edge;
     int unused;
+    realtime done_time;
+    realtime sample_time;
 
     if (faulty) need_fault();
     if (finished) return;
@@ -966,8 +1012,43 @@ module felsite_tb;
       set_request(1'b0, unused);
       read_status(status);
       if (status !== good) fail($sformatf("status after the request fell reads %s", status_text(status)));
+
+      // a second run, with no reset since the first
+      set_request(1'b1, request_edge);
+      scan_ir(IR_MBIST_STATUS);
+      poll_done(request_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+      check_bist_time(request_edge, idle_edge, done_edge, "second run");
+      read_status(status);
+      if (status !== good) fail($sformatf("status after the second run reads %s", status_text(status)));
+      set_request(1'b0, unused);
+
+      // The request falls at the tck edge that first samples done, so done
+      // reaches the tck side while the request is low and loads nothing.
+      set_request(1'b1, request_edge);
+      scan_ir(IR_MBIST_CTRL);
+      done_time = pix_period * (real'(request_edge + BIST_DONE_EDGE) - 0.5);
+      sample_time = pix_period / 2.0 + 2.0 + tck_period * ($floor((done_time - pix_period / 2.0 - 2.0) / tck_period) + 1.0);
+      #(sample_time - 6.0 * tck_period - 1.0 - $realtime);
+      @(posedge tck);
+      scan_dr(1, 64'h0, out);
+      if ($realtime - sample_time > 0.01 || sample_time - $realtime > 0.01) fail($sformatf("request fell at %0t, not at %0t", $realtime, sample_time));
+      repeat (8) @(posedge tck);
+      read_status(status);
+      if (status !== 15'h0) fail($sformatf("status after the request fell as done rose reads %s", status_text(status)));
       return;
     end
+
+    // a pixel reset after the run restarts it and keeps the status
+    @(negedge pix_in_clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge pix_in_clk);
+    rst_n = 1'b1;
+    reset_edge = edge_count + 1;
+    read_status(status);
+    if (status !== good) fail($sformatf("status in the run restarted by rst_n reads %s, expected %s", status_text(status), status_text(good)));
+    wait (edge_count >= reset_edge + 1000);
+    read_status(status);
+    if (status !== good) fail($sformatf("status 1000 clocks into the restarted run reads %s", status_text(status)));
 
     // a pixel reset in a run starts it again
     set_request(1'b0, unused);
@@ -1009,15 +1090,19 @@ module felsite_tb;
     int step;
     int cuts;
     int hidden;
-    int loads;
-    bit cut;
+    int done_at;
+    realtime reset_time;
+    realtime sample_time;
+    realtime load_time;
+    logic [14:0] expected;
+    logic [14:0] loaded;
 
     need_fault();
     if (finished) return;
     good = {14'h3FFF & ~(14'h1 << fault_pass), 1'b1};
-    first_offset = -8;
-    last_offset = 16;
-    step = 2;
+    first_offset = -4;
+    last_offset = 12;
+    step = 1;
     void'($value$plusargs("sweep_first=%d", first_offset));
     void'($value$plusargs("sweep_last=%d", last_offset));
     void'($value$plusargs("sweep_step=%d", step));
@@ -1038,34 +1123,52 @@ module felsite_tb;
       set_request(1'b0, unused);
       set_request(1'b1, request_edge);
       scan_ir(IR_MBIST_STATUS);
-      loads = 0;
-      cut = 1'b0;
+      done_at = request_edge + BIST_DONE_EDGE;
       fork
         begin
-          wait (edge_count >= request_edge + BIST_DONE_EDGE + offset);
+          wait (edge_count >= done_at + offset);
           @(negedge pix_in_clk);
           rst_n = 1'b0;
+          reset_time = $realtime;
           repeat (3) @(negedge pix_in_clk);
           rst_n = 1'b1;
         end
         begin
-          while (edge_count < request_edge + BIST_DONE_EDGE + offset + 200) begin
+          // the first tck edge after done rises samples it, the third loads the status
+          wait (edge_count >= done_at);
+          @(posedge tck);
+          sample_time = $realtime;
+          repeat (2) @(posedge tck);
+          load_time = $realtime;
+        end
+        begin
+          loaded = 15'h0;
+          while (edge_count < done_at + offset + 200) begin
             scan_dr(15, 64'h0, out);
             status = out[14:0];
             if (status[0] === 1'b1) begin
               // a cut transfer may hide a pass but never show one
               status_never_false_pass: assert ((status[14:1] & ~good[14:1]) == 14'h0)
               else fail($sformatf("offset %0d: captured %s with a pass flag the run did not give", offset, status_text(status)));
-              loads++;
-              if (status != good) cut = 1'b1;
-            end else if (status !== 15'h0) begin
+              if (loaded != 15'h0 && status !== loaded)
+                fail($sformatf("offset %0d: status changed from %s to %s", offset, status_text(loaded), status_text(status)));
+              loaded = status;
+            end else if (status !== 15'h0 || loaded != 15'h0) begin
               fail($sformatf("offset %0d: captured %s", offset, status_text(status)));
             end
           end
         end
       join
-      if (loads == 0) hidden++;
-      if (cut) cuts++;
+
+      // a reset before the sample hides done, one before the load clears the pass flags
+      if (reset_time < sample_time) expected = 15'h0;
+      else if (reset_time < load_time) expected = 15'h0001;
+      else expected = good;
+      if (status !== expected)
+        fail($sformatf("offset %0d: rst_n fell %0.1f ns from the status load, status %s, expected %s", offset,
+                       reset_time - load_time, status_text(status), status_text(expected)));
+      if (expected == 15'h0) hidden++;
+      else if (expected != good) cuts++;
       note($sformatf("rst_n %0d clocks after done: last capture %s", offset, status_text(status)));
     end
     note($sformatf("bist crossing: %0d offsets, %0d hid the result, %0d showed a cut result",
@@ -1200,6 +1303,7 @@ module felsite_tb;
     case (test_name)
       "reset_tap", "mbist": case_name = "extremes";
       "reset_both": case_name = "config";
+      "jtag": case_name = "wide_row";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
