@@ -1,5 +1,5 @@
 module felsite_core #(
-    parameter int CORDIC_ITERATIONS = 16
+    parameter int CORDIC_ITERATIONS = 18
 ) (
     input  logic        pix_in_clk,
     input  logic        pix_in_valid,
