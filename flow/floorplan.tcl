@@ -60,7 +60,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # the platform's pad abstracts define no sites, so the rows use sites made to the pad and corner sizes
-make_fake_io_site -name $io_site -width 1 -height $io_length
+make_fake_io_site -name $io_site -width $io_site_width -height $io_length
 make_fake_io_site -name $io_corner_site -width $io_length -height $io_length
 make_io_sites -horizontal_site $io_site -vertical_site $io_site -corner_site $io_corner_site -offset $io_offset
 

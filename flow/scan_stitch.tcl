@@ -130,12 +130,20 @@ foreach half {west east} {
     # tail moves ahead until it is a register whose output reaches no pad.
     set end [expr {[llength $chain] - 1}]
     while {$end > 0} {
-      set q_net [[[$block findInst [lindex $chain $end]] findITerm Q] getNet]
+      # follow the output through the buffers that repair put in front of a pad
+      set nets [list [[[$block findInst [lindex $chain $end]] findITerm Q] getNet]]
       set drives_pad 0
-      if {$q_net ne "NULL"} {
-        foreach iterm [$q_net getITerms] {
-          if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[string match sg13g2_IOPad* $master]} {
             set drives_pad 1
+          } elseif {[string match sg13g2_buf_* $master] && [$iterm isInputSignal]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
           }
         }
       }

@@ -31,6 +31,7 @@ set manufacturing_grid 0.005
 # pad ring
 set pad_order_file [file join [file dirname [info script]] pad_order.csv]
 set io_site IOLibSite
+set io_site_width 1.0
 set io_corner_site IOLibCSite
 set io_corner sg13g2_Corner
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}

@@ -313,7 +313,7 @@ def main():
         position = start
         for low, high, name in cells:
             failures.check(low == position, f"{edge} ring has a gap or overlap at {microns(position)} um before {name}")
-            failures.check((low - start) % round(sites[settings['io_site']][0] * units) == 0, f"pad cell {name} is off the I/O site")
+            failures.check((low - start) % round(number('io_site_width') * units) == 0, f"pad cell {name} is off the I/O site")
             position = high
         failures.check(position == end, f"{edge} ring ends at {microns(position)} um instead of {microns(end)} um")
         for index, (low, high, name) in enumerate(cells):
