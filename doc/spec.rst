@@ -333,7 +333,11 @@ line (F on row 0, V on blanking lines). An output blanking line that
 replays the first line after a frame's last row (an accepted or rejected
 frame) carries that frame's status packet when ``CONTROL.status`` is 1.
 Output lines have the input's line period, so the host sees one output line
-per input line, 16 line times later.
+per input line, 16 line times later. A frame's status is held from the end
+of the frame until its packet is sent; a frame that ends within 16 lines of
+the previous frame's end replaces that status, so the earlier packet
+reports the later frame. Only a frame of fewer than 16 rows, which breaks
+the raster rules, can end so soon.
 
 Each result is 28 payload bits sent as four bytes of seven bits with a guard
 bit (see :doc:`interface`), so no output data byte is 0x00 or 0xFF and no

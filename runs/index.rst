@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Timing is from the router's
+timer at the slow corner (setup) and at both corners (hold) with the
+placement's wire estimates and ideal clocks until the clock tree exists;
+areas are the placed cell and macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2, utilization)
+   * - :doc:`s1 <s1_first_synthesis>`
+     - 78a9e7d
+     - synthesis, 16 iterations
+     - -0.02 (estimate)
+     -
+     -
+     -
+     -
+     - 24,931 logic cells
+   * - :doc:`p1 <p1_first_placement>`
+     - 8e60772
+     - detailed placement
+     - -0.47
+     - -0.47
+     - -0.51
+     - not routed
+     - not run
+     - 3,761,033 (53.1%)
+   * - :doc:`p2 <p1_first_placement>`
+     - 0acec95
+     - detailed placement
+     - +0.66
+     - 0.00
+     - -0.51 slow, -0.21 fast
+     - not routed
+     - not run
+     - 3,759,486 (53.1%)
+   * - :doc:`s2 <s1_first_synthesis>`
+     - d45b547
+     - synthesis, 18 iterations
+     -
+     -
+     -
+     -
+     -
+     - 25,311 logic cells
+   * - :doc:`p3 <p1_first_placement>`
+     - ccb48fd
+     - detailed placement, 18 iterations
+     - +0.67
+     - 0.00
+     - -0.51 slow, -0.21 fast
+     - not routed
+     - not run
+     - 52.6% (floorplan check)
