@@ -99,13 +99,14 @@ check-constraints: $(CHECK_DIR)/pass
 equivalence: $(EQ_RUN)/pass
 
 # sign-off
-# setup and hold of the placed design at the slow and fast corners
+# setup and hold of the placed design in every mode at the slow and fast corners
 place-report: $(PNR_DIR)/3_3_detail_place.odb
-	for corner in slow fast; do \
-	  BUILD=$(PNR_DIR) STAGE=3_3_detail_place CORNER=$$corner SDC=$(FUNC_SDC) \
-	    $(PNR) flow/report_corner.tcl > $(PNR_DIR)/3_3_report_$$corner.log 2>&1 || { tail -n 30 $(PNR_DIR)/3_3_report_$$corner.log; exit 1; }; \
-	  grep -E '^corner|^worst slack|^tns' $(PNR_DIR)/3_3_report_$$corner.log; \
-	done
+	for mode in $(MODES); do for corner in slow fast; do \
+	  log=$(PNR_DIR)/3_3_report_$${mode}_$$corner.log; \
+	  BUILD=$(PNR_DIR) STAGE=3_3_detail_place CORNER=$$corner SDC=constraints/$$mode.sdc \
+	    $(PNR) flow/report_corner.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  echo "$$mode $$(grep -E '^corner|^worst slack|^tns' $$log | tr '\n' ' ')"; \
+	done; done
 
 early: $(PNR_DIR)/3_3_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<

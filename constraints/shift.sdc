@@ -19,8 +19,13 @@ set_false_path -hold -from [get_ports rst_n]
 # The tester holds the sensor bus steady through a pattern and compares the host bus only after capture.
 # Bound both to half a TCK period and drop their hold checks, instead of giving them a budget against tck.
 set pixel_inputs [get_ports {pix_in_valid pix_in_data[*]}]
-set pixel_outputs [get_ports {pix_out_clk pix_out_valid pix_out_data[*]}]
+set pixel_outputs [get_ports {pix_out_valid pix_out_data[*]}]
 set_max_delay [expr {0.5 * $tck_period}] -ignore_clock_latency -from $pixel_inputs
 set_max_delay [expr {0.5 * $tck_period}] -ignore_clock_latency -to $pixel_outputs
 set_false_path -hold -from $pixel_inputs
 set_false_path -hold -to $pixel_outputs
+
+# In test mode pix_out_clk is tck itself, forwarded. The bound counts from the rising edge, so the falling edge,
+# which starts half a period later, needs a whole period.
+set_max_delay $tck_period -ignore_clock_latency -to [get_ports pix_out_clk]
+set_false_path -hold -to [get_ports pix_out_clk]
