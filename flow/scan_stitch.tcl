@@ -157,6 +157,11 @@ foreach half {west east} {
 }
 
 # stitch
+set db [ord::get_db]
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "the test_mode pad drives no net"
+}
 set stitched 0
 for {set index 0} {$index < 8} {incr index} {
   set chain [lindex $chains $index]
@@ -193,10 +198,20 @@ for {set index 0} {$index < 8} {incr index} {
     incr stitched
   }
 
+  # Outside test mode the chain tail is functional data on a port timed by tck, so an AND with test_mode holds
+  # scan_out low there, as the RTL does, and leaves no crossing from pix_clk to the port.
   set tail [[$out_pad getInst] findITerm c2p]
   set tied [$tail getNet]
   $tail disconnect
-  $tail connect $from
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate\[$index\]"]
+  lassign [dict get $places [lindex $chain end]] gate_x gate_y
+  $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $from
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block "scan_out_core\[$index\]"]
+  [$gate findITerm X] connect $gated
+  $tail connect $gated
 
   # drop the tie cells and buffers that held scan_out low and now drive nothing
   while {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
@@ -236,6 +251,7 @@ for {set index 0} {$index < 8} {incr index} {
 close $report
 
 # scan enable tree and the new scan nets
+global_connect
 estimate_parasitics -placement
 repair_design
 

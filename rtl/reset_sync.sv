@@ -18,7 +18,13 @@ module reset_sync (
         end
     end
 
-    // scan bypass
-    assign rst_n_out = test_mode ? rst_n_in : stage_1;
+    // The bypass is a mux cell, so that the raw reset reaches the output only
+    // through the input that test_mode selects.
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage_1),
+        .A1(rst_n_in),
+        .S (test_mode),
+        .X (rst_n_out)
+    );
 
 endmodule

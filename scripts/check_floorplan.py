@@ -431,6 +431,10 @@ def main():
                     found.append(instance)
                 elif re.fullmatch(r"u_pad_scan_out_\d+", instance) and pin == "c2p":
                     found.append(instance)
+                elif re.fullmatch(r"scan_out_gate\\?\[\d+\\?\]", instance) and pin == "A":
+                    output = pin_of.get((instance, "X"))
+                    if output:
+                        pending.append(output)
                 elif single_path(master) and single_path(master)[0] == pin and instance not in scan_flops:
                     output = pin_of.get((instance, single_path(master)[1]))
                     if output:

@@ -52,6 +52,23 @@ from = ["trst_n"]
 modes = ["func", "bist"]
 reason = "JTAG reset, released through the tck reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "pix_in_valid", "pix_in_data"]
+reason = "in test mode rst_n bypasses the reset synchronizers by design, and the tester holds rst_n and the sensor bus steady through each pattern"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.request", "u_core.u_mbist.done"]
+reason = "BIST request level into the pixel domain and BIST done back to the TAP, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.pass"]
+to = ["u_core.u_tap.status"]
+reason = "the pass flags hold from before done rises, and the TAP samples them only when the synchronized done rises"
+
 [[inserted]]
 hold = { test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
