@@ -29,6 +29,9 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The clock and reset bypass muxes stay the cells that the RTL names.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
+
 # The scan swap finds the scan enable by its name.
 set_dont_touch [get_nets u_core.u_dft.scan_enable]
 

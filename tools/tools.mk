@@ -52,7 +52,7 @@ $(EQ_RUN)/pass: $(STAMPS)/equivalence.sha
 	mkdir -p $(EQ_RUN)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --threads $(THREADS) \
 	  --findings $(EQ_RUN)/in/ref.found -o $(EQ_RUN)/in/ref.v $(RTL_FILES) > $(EQ_RUN)/ref.log 2>&1 || { tail -n 30 $(EQ_RUN)/ref.log; exit 1; }
-	python3 tools/eqcheck/tie_outputs.py $(PLACED_NETLIST) $(EQ_RUN)/in/net.v scan_out
+	cp $(PLACED_NETLIST) $(EQ_RUN)/in/net.v
 	cp tools/eqcheck/pads.lib $(EQ_RUN)/in/pads.lib
 	cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@CLOCKS@|$(foreach port,$(CLOCK_PORTS),'$(port)',)|" \
