@@ -392,9 +392,11 @@ line, fails, because its figure would have no value.
 Not checked
 -----------
 
-- The order of smoother writes and pass-two reads in the field RAM, which
-  :doc:`spec` requires to be asserted for every field read, cannot be seen
-  at the pins, and this bench does not reach inside the design.
+- The order of smoother writes and pass-two reads in the field RAM is not
+  seen directly at the pins. The model keeps the field memory slot by slot,
+  so a read after the overwrite would change rows ``8 t - 1``, which every
+  streaming run compares; the unit benches of the smoother and of pass-two
+  timing check the write and fetch times themselves.
 - The values of unspecified results (kind 3) are not compared.
 - The delay from an input SAV to its output SAV is checked to be constant,
   not against a number.

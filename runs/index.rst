@@ -63,3 +63,12 @@ areas are the placed cell and macro area over the core.
      - not routed
      - not run
      - 52.6% (floorplan check)
+   * - :doc:`l1 <l1_logic_checks>`
+     - d41f021
+     - detailed placement, sign-off's logic checks
+     - +0.64
+     - 0.00
+     - -0.52 slow, -0.22 fast
+     - not routed
+     - not run
+     - 52.6% (floorplan check)
