@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/felsite_chip.v"
-def = "build/pnr/6_final.def"
+odb = "build/pnr/6_final.odb"
 gds = "build/final/felsite_chip.gds"
 
 [[corner]]
