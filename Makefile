@@ -99,6 +99,8 @@ check-constraints: $(CHECK_DIR)/pass
 equivalence: $(EQ_RUN)/pass
 
 # sign-off
+include flow/stages_cts.mk
+
 # setup and hold of the placed design in every mode at the slow and fast corners
 place-report: $(PNR_DIR)/3_3_detail_place.odb
 	for mode in $(MODES); do for corner in slow fast; do \

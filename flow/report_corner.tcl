@@ -8,7 +8,15 @@ read_db $build/$stage.odb
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
+# after the tree the port budgets follow the propagated clocks
+set after_tree [expr {[scan $stage %d] >= 4}]
+if {$after_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {$after_tree} {
+  set_propagated_clock [all_clocks]
+}
 
 set_wire_rc -signal -layer $wire_rc_layer
 set_wire_rc -clock -layer $clock_rc_layer

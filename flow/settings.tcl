@@ -95,3 +95,39 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1}
 set wire_rc_layer Metal3
 set clock_rc_layer Metal4
 set picture_width 2400
+
+# routing and finishing
+set clock_layers $signal_layers
+# capacity left to the router on crowded lower layers, so that detailed routing finds room
+set route_layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# clock tree and repair
+# the kit's fanout limit, which binds the clock and scan enable trees too
+set max_fanout 8
+set scan_enable_net u_core.u_dft.scan_enable
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_root_buffer sg13g2_buf_8
+set cts_max_skew 0.15
+set cts_small_net_buffer sg13g2_buf_4
+set repair_modes {func shift bist}
+set repair_setup_margin 0.1
+# 0.03 ns into the SRAMs left nothing once extracted
+set repair_hold_margin 0.1
+set host_bus_ports {pix_out_valid pix_out_data[*]}
+set host_bus_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set bond_pad bondpad_70x70
+set bond_pad_lef $platform_lef/$bond_pad.lef
+# the bond pad sits outside each pad's pad pin, centred on the 80 um pad
+set bond_pad_offset {5.0 -70.0}
+set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+set cell_gds [list \
+  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $kit/sg13g2_io/gds/sg13g2_io.gds \
+  $kit/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+  $kit/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bond_pad.gds]
+set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+set fill_threads 4

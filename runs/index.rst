@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is from the router's
 timer at the slow corner (setup) and at both corners (hold) with the
-placement's wire estimates and ideal clocks until the clock tree exists;
+placement's wire estimates, with ideal clocks before the clock tree and
+propagated clocks after it;
 areas are the placed cell and macro area over the core.
 
 .. list-table::
@@ -72,3 +73,12 @@ areas are the placed cell and macro area over the core.
      - not routed
      - not run
      - 52.6% (floorplan check)
+   * - :doc:`c1 <c1_clock_tree>`
+     - see c1
+     - clock trees and repair after the tree
+     - +0.31
+     - 0.00
+     - +0.19 slow, +0.10 fast
+     - not routed
+     - not run
+     - 3,807,037 (53.7%)
