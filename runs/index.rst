@@ -74,7 +74,7 @@ areas are the placed cell and macro area over the core.
      - not run
      - 52.6% (floorplan check)
    * - :doc:`c1 <c1_clock_tree>`
-     - see c1
+     - 91fd593
      - clock trees and repair after the tree
      - +0.31
      - 0.00
