@@ -32,6 +32,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST = $(PNR_DIR)/3_3_detail_place.v
 
 include tools/tools.mk
+include tools/own_checks.mk
 
 # A stamp holds the sums of a step's inputs and is written only when they change, so steps follow content, not dates.
 define stamp
@@ -136,6 +137,8 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) scan-shift
+	$(MAKE) reset-xcheck
+	@echo "ci: 9 passed, 0 failed"
 
 FORCE:

@@ -413,3 +413,59 @@ Not checked
 - No case has two frames that end within 16 lines of each other, so a
   status packet still waiting to be sent when the next frame ends is not
   checked.
+
+Checks on the netlist and layout
+--------------------------------
+
+Three scripts check what sign-off does not measure. They run on the latest
+netlist and layout (``build/pnr/6_final.v`` and ``6_final.def`` once they
+exist, else ``3_3_detail_place.v`` and ``.odb``) and exit with 1 on any
+failure or when a step cannot run. Every simulation is four-state, starts
+from X and uses the kit's cell models without timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - files
+     - passes when
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``, ``tests/tb/scan_shift_tb.sv``
+     - with test_mode and tms at 1, the bits at each ``scan_out[i]`` equal
+       those at ``scan_in[i]`` exactly the chain's length in
+       ``scan_chains.txt`` earlier, and no other delay fits
+   * - ``reset-xcheck``
+     - ``scripts/reset_xcheck.py``, ``tests/tb/reset_xcheck_tb.sv``
+     - after rst_n (3 pixel clocks) and trst_n (2 tck periods) from time 0,
+       pix_out_valid and pix_out_clk are never unknown, tdo is 0, 1 or
+       floating, and pix_out_data is known whenever pix_out_valid is 1, over
+       8000 cycles of the config stimulus with IDCODE read throughout
+   * - ``power-density``
+     - ``scripts/power_density.py``, ``scripts/power_grid.tcl``
+     - at 1.25 times the power, every strap, via and pad connection stays
+       under 70% of the technology LEF's DC limit (per um of width, per um2
+       of cut), and the static drop stays under 1.6% at the workload's power
+       and 2% at 1.25 times it, for the workload and for BIST
+
+The workload's power is taken over the whole ``test=workload`` run and the
+BIST power from the rise of bist_active to the rise of done in
+``test=mbist``. Until a routed design exists, currents come from the grid
+analysis of the placed database, with typical Liberty power from
+gate-level activity and sources on the supply pads' core-side TopMetal1
+rails; without a clock tree, the switching power of every net with more
+than 1000 sinks is spread over its sinks. Once ``6_final.def`` exists, the
+workload case uses sign-off's ``ir/VDD.current.csv``, ``VSS.current.csv``
+and ``power_mw`` instead (that reading is not yet tried on sign-off's
+files). The pads' own power is left out in both cases.
+
+Each script was seen to fail on a bad input: ``scan-shift`` on a chain list
+with one flop removed and on a netlist with one scan enable tied to 0;
+``reset-xcheck`` on a netlist with the reset of the formatter's mode
+register tied off (pix_out_valid unknown in 65 of 9026 samples);
+``power-density`` on LEF limits cut to a tenth, a garbled line, a missing
+file and a layer with no limit. ``scripts/check_floorplan.py`` failed on a
+turned bank, another utilization, a removed pad filler and a chain ending
+on a synchronizer's first stage; ``constraints/check_constraints.tcl`` on a
+constraint that matches nothing and on an untimed endpoint; the
+equivalence proof on a netlist with two flop inputs swapped; and the
+model's self-checks on one wrong CORDIC angle constant.
