@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Run a testbench on a gate-level netlist in Poppy, four-state from X, with the kit's cell models."""
 import argparse
 import os
 import subprocess
@@ -48,7 +47,8 @@ def main():
         if args.activity_scope:
             command += ["--activity-scope", args.activity_scope]
         if args.activity_from:
-            command += ["--activity-from", args.activity_from]
+            # the simulator counts in ticks of the finest precision, 1 ps
+            command += ["--activity-from", str(round(float(args.activity_from) * 1000))]
     command += args.plusargs
     with open(args.log + ".cmd", "w") as handle:
         handle.write(" ".join(command) + "\n")
