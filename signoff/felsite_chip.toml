@@ -75,5 +75,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout scripts; test_mode 0 holds the scan enable off"
 
+[[timing.macro_pin]]
+name = ["u_pad_pix_out_*/pad", "u_pad_scan_out_*/pad", "u_pad_tdo/pad"]
+reason = "the board's 10 pF load lies above the output pads' Liberty limits of 0.7 to 2.6 pF but within the range of their delay tables"
+
 [power]
 workload = "test=workload"
