@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/felsite_chip.v"
-odb = "build/pnr/6_final.odb"
+odb = "build/final/felsite_chip.odb"
 gds = "build/final/felsite_chip.gds"
 
 [[corner]]
@@ -81,3 +81,7 @@ reason = "the board's 10 pF load lies above the output pads' Liberty limits of 0
 
 [power]
 workload = "test=workload"
+
+# the extra rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false
