@@ -30,8 +30,7 @@ set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to $
 set_false_path -hold -from $jtag_registers -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to $jtag_registers
 
-# Outside shift mode the scan chains carry no data, but scan_in and scan_out still meet the pixel-clock registers at
-# the ends of the chains. Bound those paths to one TCK period, which leaves them the time they have in shift mode,
-# and keep their hold checks.
+# Outside shift mode the scan chains carry no data, but scan_in still meets the pixel-clock registers at the heads
+# of the chains. Bound those paths to one TCK period, which leaves them the time they have in shift mode, and keep
+# their hold checks. scan_out is held low by test_mode there, so no pixel-clock path reaches it.
 set_max_delay $tck_period -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks pix_clk]
-set_max_delay $tck_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_ports scan_out[*]]

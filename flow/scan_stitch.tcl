@@ -158,10 +158,27 @@ foreach half {west east} {
 
 # stitch
 set db [ord::get_db]
-set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
-if {$test_mode_net eq "NULL"} {
+set test_mode_pad [$block findInst u_pad_test_mode]
+set pad_net [[$test_mode_pad findITerm p2c] getNet]
+if {$pad_net eq "NULL"} {
   error "the test_mode pad drives no net"
 }
+
+# The pad's input cell drives test_mode across the die once the scan_out gates hang on it, beyond its slew limit,
+# and repair leaves a pad's output alone, so a buffer at the pad takes every load and repair can size the rest.
+set test_mode_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] test_mode_buffer]
+set pad_box [$test_mode_pad getBBox]
+$test_mode_buffer setLocation [expr {[$pad_box xMax] + 40000}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+$test_mode_buffer setPlacementStatus PLACED
+set test_mode_net [odb::dbNet_create $block test_mode_core]
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $test_mode_net
+  }
+}
+[$test_mode_buffer findITerm A] connect $pad_net
+[$test_mode_buffer findITerm X] connect $test_mode_net
 set stitched 0
 for {set index 0} {$index < 8} {incr index} {
   set chain [lindex $chains $index]
@@ -181,7 +198,7 @@ for {set index 0} {$index < 8} {incr index} {
   set out_pad [lindex [[$scan_out getNet] getITerms] 0]
   set head [[$in_pad getInst] findITerm p2c]
   if {[$head getNet] eq "NULL"} {
-    $head connect [odb::dbNet_create $block "scan_in_core\[$index\]"]
+    $head connect [odb::dbNet_create $block "scan_in_core_$index"]
   }
   set from [$head getNet]
 
@@ -192,7 +209,7 @@ for {set index 0} {$index < 8} {incr index} {
     $scd connect $from
     set q [$inst findITerm Q]
     if {[$q getNet] eq "NULL"} {
-      $q connect [odb::dbNet_create $block "$name.scan_q"]
+      $q connect [odb::dbNet_create $block "scan_q_$stitched"]
     }
     set from [$q getNet]
     incr stitched
@@ -203,13 +220,13 @@ for {set index 0} {$index < 8} {incr index} {
   set tail [[$out_pad getInst] findITerm c2p]
   set tied [$tail getNet]
   $tail disconnect
-  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate\[$index\]"]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$index"]
   lassign [dict get $places [lindex $chain end]] gate_x gate_y
   $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $from
   [$gate findITerm B] connect $test_mode_net
-  set gated [odb::dbNet_create $block "scan_out_core\[$index\]"]
+  set gated [odb::dbNet_create $block "scan_out_core_$index"]
   [$gate findITerm X] connect $gated
   $tail connect $gated
 

@@ -431,7 +431,7 @@ def main():
                     found.append(instance)
                 elif re.fullmatch(r"u_pad_scan_out_\d+", instance) and pin == "c2p":
                     found.append(instance)
-                elif re.fullmatch(r"scan_out_gate\\?\[\d+\\?\]", instance) and pin == "A":
+                elif re.fullmatch(r"scan_out_gate_\d+", instance) and pin == "A":
                     output = pin_of.get((instance, "X"))
                     if output:
                         pending.append(output)
