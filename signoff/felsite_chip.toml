@@ -1,6 +1,6 @@
 include = "signoff/felsite_chip.limits.toml"
 design = "design.json"
-patience = 3
+patience = 10
 
 [files]
 synth = "build/synth/felsite_chip.v"
