@@ -82,3 +82,12 @@ areas are the placed cell and macro area over the core.
      - not routed
      - not run
      - 3,807,037 (53.7%)
+   * - :doc:`f1 <f1_first_signoff>`
+     - 91fd593 (trial)
+     - filled GDS, sign-off without the function group
+     - -0.030
+     - -0.030
+     - +0.031 (extracted)
+     - 0
+     - 0 router markers; density deck timed out
+     - 624,160 cells (extracted run)
