@@ -101,6 +101,7 @@ equivalence: $(EQ_RUN)/pass
 
 # sign-off
 include flow/stages_cts.mk
+include flow/stages_route.mk
 
 # setup and hold of the placed design in every mode at the slow and fast corners
 place-report: $(PNR_DIR)/3_3_detail_place.odb
@@ -117,8 +118,18 @@ early: $(PNR_DIR)/3_3_detail_place.def
 check-floorplan: $(PNR_DIR)/3_3_detail_place.def
 	python3 scripts/check_floorplan.py --def $<
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# the database that sign-off reads, written by OpenROAD from the final DEF with every abstract, pads included
+FINAL_DB = $(BUILD)/final/$(TOP).odb
+$(STAMPS)/final_db.sha: $(PNR_DIR)/6_final.def flow/export_odb.tcl $(SETTINGS) FORCE
+	$(call stamp)
+$(FINAL_DB): $(STAMPS)/final_db.sha
+	@mkdir -p $(@D)
+	DEF=$(PNR_DIR)/6_final.def ODB=$@ openroad -no_init -no_splash -exit flow/export_odb.tcl > $(@D)/export.log 2>&1 \
+	  || { tail -n 30 $(@D)/export.log; exit 1; }
+
+# the whole sign-off run from a clean checkout, then the project's own checks on the final netlist and layout
+signoff: $(FINAL_GDS) $(FINAL_DB)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)

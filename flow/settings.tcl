@@ -103,6 +103,18 @@ set route_layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Meta
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set bond_pad bondpad_70x70
+set bond_pad_lef $platform_lef/$bond_pad.lef
+# the bond pad sits outside each pad's pad pin, centred on the 80 um pad
+set bond_pad_offset {5.0 -70.0}
+set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+set cell_gds [list \
+  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $kit/sg13g2_io/gds/sg13g2_io.gds \
+  $kit/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+  $kit/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bond_pad.gds]
+set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # clock tree and repair
 # the kit's fanout limit, which binds the clock and scan enable trees too
@@ -118,16 +130,3 @@ set repair_setup_margin 0.1
 set repair_hold_margin 0.1
 set host_bus_ports {pix_out_valid pix_out_data[*]}
 set host_bus_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
-set bond_pad bondpad_70x70
-set bond_pad_lef $platform_lef/$bond_pad.lef
-# the bond pad sits outside each pad's pad pin, centred on the 80 um pad
-set bond_pad_offset {5.0 -70.0}
-set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-set cell_gds [list \
-  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $kit/sg13g2_io/gds/sg13g2_io.gds \
-  $kit/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
-  $kit/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
-  $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/$bond_pad.gds]
-set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-set fill_threads 4

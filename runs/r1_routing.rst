@@ -120,11 +120,11 @@ fast corner and the shift and bist modes were not timed at this stage.
 Layer adjustments
 -----------------
 
-An earlier repaired database of the same flow was routed with both sets
-of adjustments, on 2 threads each, and with a flat adjustment of 0.2 on
-every layer. With the flat adjustment global routing showed no crowded
-edge at all, but the detailed router took 30% longer to reach the same
-clean result.
+An earlier repaired database, without the diodes at the SRAM pins, was
+routed twice on 2 threads, once with these adjustments and once with a
+flat 0.2 on every layer. With the flat adjustment global routing showed no
+crowded edge at all, but the detailed router took 30% longer to reach the
+same clean result.
 
 .. list-table:: Adjustments compared on 2 threads
    :header-rows: 1
@@ -175,12 +175,15 @@ leaves Activ alone. Without Activ fill the die had 31.8% Activ, under the
 global minimum of 35% (AFil.g). The first own fill, at 0.6 um from the
 metal and without the 0.8 um squares, left an 800 um window at 19.2%
 Metal1, under the window minimum of 25% (M1Fil.h). The kit's density deck
-(``run_drc.py --density_only``) passed the final fill:
+(``run_drc.py --density_only --density_thr=3``) passed the final GDS:
 
 .. code-block:: text
 
    KLayout DRC Check Passed: No DRC violations detected in the layout.
-   Total DRC Run time: 582.74 seconds
+   Total DRC Run time: 559.63 seconds
+
+The deck reports each failing window at length: on the kit's metal fill
+alone it spent 7.5 minutes on M1Fil.h.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -207,27 +210,30 @@ Metal1, under the window minimum of 25% (M1Fil.h). The kit's density deck
 Run times
 ---------
 
+The stages were timed by the files they wrote, with 3 threads for the
+router and the fill. A second ``make final`` gave the same global and
+detailed routes.
+
 .. list-table::
    :header-rows: 1
 
    * - stage
      - wall time
-   * - synthesis to 4_2_repair
-     - 64 s
-   * - 5_1_global_route
-     - 3 s
-   * - 5_2_detail_route (fill cells and router)
-     - 57 s
+   * - 5_1_global_route (diodes, global route, antennas)
+     - 4 s
+   * - 5_2_detail_route (fill cells, detailed route)
+     - 53 s
    * - 6_final (bond pads, DEF, picture, seal ring, merge)
-     - about 25 s
+     - 27 s
    * - 6_final (fill)
-     - about 5.5 min
+     - 5 min 25 s
 
 Open points
 -----------
 
-Sign-off reads neither the pads' nor the bond pad's abstract on its own.
-The routing check ran from a copy of the configuration with a
-``[platform]`` list of the platform's technology, cell, pad and bond pad
-LEFs, and passed there (``signoff run ... --only routing,antenna``). The
-kit's DRC and LVS were not run.
+Sign-off read the routed DEF from a copy of the configuration with a
+``[platform]`` list of the technology, cell, pad and bond pad LEFs, since
+it reads no pad abstract of its own, and passed routing (5 of 5 items) and
+antenna there (``signoff run ... --only routing,antenna``, 5 minutes).
+The kit's main DRC and LVS decks were not run on this GDS, and timing was
+not extracted after routing.
