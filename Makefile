@@ -14,10 +14,10 @@ MODES = func shift bist
 SDC_FILES = $(wildcard constraints/*.sdc)
 SETTINGS = flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place place-report check-constraints equivalence early check-floorplan bench model ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: views $(FINAL_DB)
 
 # design files
 $(BUILD)/design.mk: $(DESIGN) FORCE
@@ -126,6 +126,17 @@ $(FINAL_DB): $(STAMPS)/final_db.sha
 	@mkdir -p $(@D)
 	DEF=$(PNR_DIR)/6_final.def ODB=$@ openroad -no_init -no_splash -exit flow/export_odb.tcl > $(@D)/export.log 2>&1 \
 	  || { tail -n 30 $(@D)/export.log; exit 1; }
+
+# hand-off views: the abstract, netlist, constraints and nominal parasitics, and a timing view a corner
+VIEWS = $(BUILD)/views
+$(STAMPS)/views.sha: $(PNR_DIR)/6_final.def flow/handoff.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
+	for corner in typ slow fast; do \
+	  BUILD=$(PNR_DIR) VIEWS=$(VIEWS) CORNER=$$corner SDC=$(FUNC_SDC) \
+	    $(PNR) flow/handoff.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -n 30 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+views: $(VIEWS)/$(TOP).lef $(FINAL_GDS)
 
 # the whole sign-off run from a clean checkout, then the project's own checks on the final netlist and layout
 signoff: $(FINAL_GDS) $(FINAL_DB)

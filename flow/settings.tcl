@@ -130,3 +130,13 @@ set repair_setup_margin 0.1
 set repair_hold_margin 0.1
 set host_bus_ports {pix_out_valid pix_out_data[*]}
 set host_bus_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+
+# hand-off views
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
+# the extraction rules are nominal; sign-off scales their capacitance for the slow and fast corners itself
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
