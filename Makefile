@@ -102,6 +102,7 @@ equivalence: $(EQ_RUN)/pass
 # sign-off
 include flow/stages_cts.mk
 include flow/stages_route.mk
+include flow/stages_eco.mk
 
 # setup and hold of the placed design in every mode at the slow and fast corners
 place-report: $(PNR_DIR)/3_3_detail_place.odb

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set build $::env(BUILD)
 set gds [file join [file dirname $build] final $top.gds]
 
-read_db $build/5_2_detail_route.odb
+read_db $build/5_3_eco.odb
 read_lef $bond_pad_lef
 set block [ord::get_db_block]
 

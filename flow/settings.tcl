@@ -140,3 +140,9 @@ set typ_libs [list \
 # the extraction rules are nominal; sign-off scales their capacitance for the slow and fast corners itself
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
+# engineering change on the routed database
+set eco_setup_margin 0.05
+# sign-off timed the sensor bus input hold 0.03 ns tighter than the router's own extraction, and a first run
+# missed it by 3 ps with a margin of 0.03
+set eco_hold_margin 0.08

@@ -7,7 +7,7 @@ $(STAMPS)/5_1_global_route.sha: $(PNR_DIR)/4_2_repair.odb flow/global_route.tcl 
 	$(call stamp)
 $(STAMPS)/5_2_detail_route.sha: $(PNR_DIR)/5_1_global_route.odb flow/detail_route.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(call stamp)
-$(STAMPS)/6_final.sha: $(PNR_DIR)/5_2_detail_route.odb $(FINAL_SCRIPTS) $(SETTINGS) FORCE
+$(STAMPS)/6_final.sha: $(PNR_DIR)/5_3_eco.odb $(FINAL_SCRIPTS) $(SETTINGS) FORCE
 	$(call stamp)
 
 # global route, antennas and detailed route
