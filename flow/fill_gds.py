@@ -24,8 +24,9 @@ metals = {
     "Metal3": (30, 0.42, lower_squares),
     "Metal4": (50, 0.42, lower_squares),
     "Metal5": (67, 0.42, lower_squares),
-    "TopMetal1": (126, 3.0, upper_squares),
-    "TopMetal2": (134, 3.0, upper_squares),
+    # the sizing cuts corners, so the top metals keep 0.5 um more than their 3 um filler space
+    "TopMetal1": (126, 3.5, upper_squares),
+    "TopMetal2": (134, 3.5, upper_squares),
 }
 activ = (1, [(3.4, 5.0), (1.2, 2.4)])
 # Activ fill keeps off every cell, since no device layer may lie over one, and off the seal ring
@@ -128,12 +129,21 @@ keep = (outlines + devices).sized(um(activ_keep_out)) + layer_region(layer, nofi
 inputs = {"inside": inside, "keep": keep.merged()}
 place("Activ", layer, free_area("Activ", inputs, "_output(free, (inside & _tile) - keep)", 0.0), squares)
 
+# Each free polygon aligns its own grid, so a square can start off the 5 nm drawing grid. Every square shrinks
+# inward to the grid, which keeps its keep-out and spacing.
 holder.flatten(True)
+grid = um(0.005)
 total = 0
 for index in layout.layer_indexes():
     shapes = holder.shapes(index)
-    total += shapes.size()
-    top.shapes(index).insert(shapes)
+    for shape in shapes.each():
+        box = shape.bbox()
+        left = -(-box.left // grid) * grid
+        bottom = -(-box.bottom // grid) * grid
+        right = box.right // grid * grid
+        top_edge = box.top // grid * grid
+        top.shapes(index).insert(pya.Box(left, bottom, right, top_edge))
+        total += 1
 layout.delete_cell(holder.cell_index())
 
 save = pya.SaveLayoutOptions()

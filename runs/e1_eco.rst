@@ -263,3 +263,24 @@ sign-off's routing check were not run on either ECO database. The margins
 of the stage are set in ``flow/eco.tcl`` and belong with the other numbers
 in ``flow/settings.tcl``. The hold at the sensor inputs on the current
 flow passes sign-off by 7 ps only.
+
+e2: the ECO stage in the current flow
+-------------------------------------
+
+With the ECO stage in the chain (commit 5bca349), a fresh build in
+``build/eco`` (``make final``, 5 min on 6 threads; 720 nets rerouted, 0
+router violations, 0 antennas) was judged by
+``signoff run ... --only slack,electrical,antenna,parasitics,placement,grid``:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3
+   PASS  antenna      1 of 1
+   PASS  grid         11 of 11
+   PASS  parasitics   3 of 3
+   FAIL  electrical   19 of 28 items passed
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_tdo/pad 1.017e+04 fF (at most 1e+04)
+   PASS  slack        60 of 60 items passed
+   figures: setup_slack_ns=0.1459 hold_slack_ns=0.031672
+
+Only the tdo pad's own load is left of the misses of run f2.

@@ -91,3 +91,30 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 router markers; density deck timed out
      - 624,160 cells (extracted run)
+   * - :doc:`e1 <e1_eco>`
+     - 91fd593 (trial)
+     - ECO on the routed trial
+     - +0.281
+     - 0.00
+     - +0.034 slow, +0.103 fast (extracted)
+     - 0
+     - 0 router markers
+     - 3,810,091 (53%)
+   * - :doc:`f2 <f2_whole_signoff>`
+     - fa73f46
+     - whole sign-off run, filled GDS
+     - +0.144
+     - 0.00
+     - -0.003 (extracted)
+     - 0
+     - fill off grid, 32 TM2Fil.c; LVS clean
+     - 657,830 cells
+   * - :doc:`e2 <e1_eco>`
+     - 5bca349
+     - ECO in the flow, sign-off's slack and electrical
+     - +0.146
+     - 0.00
+     - +0.032 (extracted)
+     - 0
+     - 0 router markers
+     - 3,847,330 (54%)
