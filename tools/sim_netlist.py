@@ -24,9 +24,9 @@ def main():
     files = [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
              os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
              os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v")]
-    # the SRAM models of tests/models only, since the cell stand-ins there would replace the kit's
+    # the SRAM and bond pad models of tests/models only, since the cell stand-ins there would replace the kit's
     files += sorted(os.path.join("tests", "models", name) for name in os.listdir("tests/models")
-                    if name.startswith(("RM_", "sram_")))
+                    if name.startswith(("RM_", "sram_", "bondpad_")))
     files.append(args.netlist)
     files += args.bench
     for name in files:
