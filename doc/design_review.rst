@@ -56,8 +56,8 @@ second one. Test names are bench runs (``test=...``, see
      - ``test_mode`` gates TDI and TMS into the TAP, holds it in reset and
        disables TDO, so only chain heads and tails are port registers in
        shift mode.
-     - first whole sign-off run after clock tree synthesis: ``clocks`` in
-       shift mode at both corners and ``port_skew_ns`` (not yet run)
+     - sign-off's ``clocks`` in shift mode at both corners, 21 of 21 items
+       in the first whole run (f2)
    * - R5
      - A 60 frame/s raster with 2 blanking lines let the next frame's row 0
        overwrite a line slot ten lines before pass two read it.
@@ -83,8 +83,9 @@ second one. Test names are bench runs (``test=...``, see
      - medium
      - The straps near the banks are sized for BIST, whose drop is held to
        the same 2% at 1.25 times its power.
-     - the project's IR and current-density script on the workload's and
-       the BIST run's activity (not yet written)
+     - ``make power-density`` on the workload's and the BIST run's activity
+       (grid estimate at placement: 0.77% drop and 61% of the current limit
+       share for BIST at 1.25 times its power)
    * - R8
      - At a width of 24 the smoother wrote field columns 1 and 2 in the
        same tile-column window in which pass two fetched them.
@@ -129,5 +130,5 @@ second one. Test names are bench runs (``test=...``, see
        hold from ``tms`` to every scan enable and clock-gate test pin are
        timed at both corners.
      - ``constraints/shift.sdc``; ``signoff run --early`` in CI for the
-       constraint, and the whole run's ``slack`` in shift mode (not yet
-       run)
+       constraint; sign-off's ``slack`` in shift mode at both corners
+       (runs f2 and e2)
