@@ -52,9 +52,10 @@ def main():
     command += args.plusargs
     with open(args.log + ".cmd", "w") as handle:
         handle.write(" ".join(command) + "\n")
-    with open(args.log, "w") as handle:
+    # the simulator's own messages go beside the log, so that the bench's last line stays last
+    with open(args.log, "w") as handle, open(args.log + ".messages", "w") as messages:
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+            result = subprocess.run(command, stdout=handle, stderr=messages, timeout=args.timeout)
         except subprocess.TimeoutExpired:
             print(f"sim_netlist: the simulator ran out of its {args.timeout:.0f} s", file=sys.stderr)
             return 1
