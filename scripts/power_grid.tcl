@@ -8,6 +8,7 @@ if {[file extension $::env(DB)] eq ".def"} {
   foreach lef $cell_lefs {
     read_lef $lef
   }
+  read_lef $bond_pad_lef
   read_def $::env(DB)
 } else {
   read_db $::env(DB)
