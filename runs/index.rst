@@ -118,3 +118,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 router markers
      - 3,847,330 (54%)
+   * - :doc:`f3 <f3_after_eco>`
+     - fa3a3f2
+     - sign-off after the ECO, logic, timing, layout and decks
+     - +0.146
+     - 0.00
+     - +0.032 (extracted)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 664,380 cells

@@ -13,7 +13,7 @@ with its 67-pad ring, 14 SRAM macros and about 25,000 logic cells.
 
 <img src="doc/images/routed.png" width="420" alt="routed chip">
 
-The picture is the routed chip after the ECO stage (build of commit 5bca349):
+The picture is the routed chip after the ECO stage (run f3):
 eleven line-buffer banks in face-to-face pairs along the west and east core
 edges, the statistics and field macros at the north of the spine, the logic in
 the spine, the pad ring with its bond pads.
@@ -21,29 +21,32 @@ the spine, the pad ring with its bond pads.
 ## Status
 
 The design is routed, filled and sealed, and **not signed off**. The RTL is
-frozen at commit 735aa55. The first whole sign-off run (`make signoff`, commit
-fa73f46, before the ECO stage existed) passed every check but `electrical` and
-`slack` and the density deck, which is listed below with what followed. The
-ECO stage added since (commit 5bca349) clears the slack and all but one
-electrical item on a fresh build, as judged by sign-off's `slack`,
-`electrical`, `antenna`, `parasitics`, `placement` and `grid` checks; a whole
-run on it has not been made. The one item left is listed in `signoff/pending`.
+frozen at commit 735aa55. The first whole sign-off run (`make signoff`, run f2,
+commit fa73f46) passed 26 checks and failed drc, slack, electrical and record.
+The ECO stage and the fill fix that followed were judged by run f3 (commit
+fa3a3f2, sign-off's logic, timing, layout and decks groups): every check
+passed but electrical, which is open on one listed item, the tdo pad's own
+load. The function group was not repeated after the ECO, and `record` waits
+for the next whole run. The misses stand in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty, extracted | 10 ns | +0.146 ns worst slack, every mode | e2 (ECO build, sign-off's slack check) |
-| hold at both corners, extracted | 0.05 ns uncertainty | +0.032 ns worst slack | e2 |
-| timing in every mode (func, shift, bist), both corners | met | 60 of 60 slack items | e2; f2 (whole run, before the ECO): hold -0.003 ns at one sensor input |
+| pixel clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty, extracted | 10 ns | +0.146 ns worst slack over every mode and corner | f3 |
+| hold at both corners, extracted | 0.05 ns uncertainty | +0.032 ns worst slack | f3 |
+| timing in every mode (func, shift, bist) | met | 60 of 60 slack items, 21 of 21 clock items | f3 |
 | throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f2 |
 | latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f2 |
-| logic cells | about 31,000, ceiling 62,000 | 25,386 at 18 CORDIC iterations (24,931 at 16) | s1, s2, f2 |
+| logic cells | about 31,000, ceiling 62,000 | 25,386 at 18 CORDIC iterations (24,931 at 16) | s1, s2, f3 |
 | macro area | 3,182,000 um2 | 3,182,960 um2 | floorplan |
 | core utilization at the start | 52% | 52.1% with the frozen RTL | floorplan |
-| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.16% on VDD and VSS | f2, sign-off's ir |
-| static IR drop and current density at 1.25 times, workload and BIST | 2%, 70% of the DC limit | own estimate at placement: 0.16% and 55.8% (workload), 0.77% and 61.2% (BIST, 112 mW); not yet on sign-off's currents | own `power-density` |
-| DRC, LVS | clean | LVS 27 of 27; DRC: see run f2 | f2 |
-| antennas, routing | clean | pass | f2, e2 |
+| static IR drop at the workload's power (53.6 mW with pads) | 1.6% (2% at 1.25 times) | 0.16% on VDD and VSS | f3, sign-off's ir |
+| static IR drop at 1.25 times the BIST power (117 mW core) | 2% | 0.75% (grid estimate on the routed chip) | own `power-density` |
+| current density at 1.25 times, every strap, via and pad connection | 70% of the DC limit | workload, sign-off's currents: 55.6% of the 70% on the segments judged, 18,062 Metal1 segments unjudged (open); BIST estimate: 66.8% | own `power-density` |
+| DRC, LVS | clean | DRC 3 of 3, LVS 27 of 27 | f3 |
+| antennas, routing | clean | pass | f3 |
+| electrical | clean | the tdo pad's 10.17 pF against the 10 pF end of its tables (open) | f3 |
 | coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches; 30 of 30 and 20 of 20 mutants; 24 of 24 gate runs | f2 |
+| scan shift, reset four-state check | pass | 8 of 8 chains, no unknown control output | own checks on `build/pnr/6_final.v` |
 
 Figures are from `signoff run signoff/felsite_chip.toml` unless the run names
 the project's own scripts; runs are recorded in [runs/](runs/index.rst).
@@ -97,8 +100,10 @@ the package is `flow/pad_order.csv`.
 - `u_pad_tdo/pad` carries 10.17 pF against the 10 pF end of its delay tables:
   the 10 pF board load of the specification plus the tri-state pad's own pin
   capacitance. No tri-state pad of the kit has a wider table.
-- A whole sign-off run after the ECO stage, and the current-density check on
-  sign-off's currents rather than the grid estimate.
+- A whole sign-off run after the ECO stage, which also writes
+  `runs/signoff.csv` for the record check.
+- The current-density check leaves 18,062 Metal1 segments of sign-off's
+  workload currents unjudged, because they lie on no shape of its grid list.
 - The status packet of a frame is replaced by the next frame's when that frame
   ends within 16 lines, which only a frame of fewer than 16 rows (one that
   breaks the raster rules) can do.
