@@ -1,6 +1,8 @@
 # board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# tdo's tri-state pad is characterized to 10 pF with its own pin, so the board may load it with 9 pF
+set_load 9.0 [get_ports tdo]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -1,11 +1,10 @@
 # Felsite-MPI chip: the specification's limits.
-# The outline is added at RTL freeze.
 
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is a ceiling of twice that
-cells = 62000
+# planned size is about 25,400 cells at 18 CORDIC iterations, as first synthesized; this is a ceiling of twice that
+cells = 50800
 
 # static drop scales with current, so 2% at 1.25 times the workload's power is 1.6% at that power
 [limits]
@@ -80,6 +79,11 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 45.0]
 against = "pin"
 
+# the kit's tri-state pads are characterized to 10 pF in all, their own pin included, so the board may load tdo with 9 pF
+[[timing.port]]
+name = ["tdo"]
+load_ff = 9000.0
+
 # board drivers and loads
 [[timing.port]]
 name = ["*"]
@@ -90,6 +94,19 @@ load_ff = 10000.0
 [[goal]]
 figure = "macro_area_um2"
 min = 3182000.0
+
+# outline fixed at RTL freeze: 32 south pad slots set the width, 52% starting utilization the core height
+[[goal]]
+figure = "die_width_um"
+max = 3205.0
+
+[[goal]]
+figure = "die_height_um"
+max = 3580.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 11473900.0
 
 # sustained run: pixel clocks per output pixel over the active part of each line
 [[goal]]
