@@ -4,17 +4,19 @@ THREADS ?= 4
 BUILD ?= build
 SIGNOFF_CONFIG ?= signoff/felsite_chip.toml
 
-SYNTH_DIR = $(BUILD)/synth
-PNR_DIR = $(BUILD)/pnr
-CHECK_DIR = $(BUILD)/checks
-STAMPS = $(BUILD)/stamps
+# Every folder and stamp of a build lies under BUILD and can't be set on its own, so that two builds never
+# share a stamp. Give a second build its own BUILD.
+override SYNTH_DIR := $(BUILD)/synth
+override PNR_DIR := $(BUILD)/pnr
+override CHECK_DIR := $(BUILD)/checks
+override STAMPS := $(BUILD)/stamps
 
 FUNC_SDC = constraints/func.sdc
 MODES = func shift bist
 SDC_FILES = $(wildcard constraints/*.sdc)
 SETTINGS = flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
+.PHONY: manifest all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: views $(FINAL_DB)
@@ -27,6 +29,9 @@ $(BUILD)/design.mk: $(DESIGN) FORCE
 	  print("CLOCK_PORTS :=", *[clock["port"] for clock in d["clocks"]])' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 -include $(BUILD)/design.mk
+
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS)
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST = $(PNR_DIR)/3_3_detail_place.v
@@ -114,7 +119,7 @@ place-report: $(PNR_DIR)/3_3_detail_place.odb
 	done; done
 
 early: $(PNR_DIR)/3_3_detail_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	$(SIGNOFF_RUN) --early $< --out $(BUILD)/signoff/early
 
 check-floorplan: $(PNR_DIR)/3_3_detail_place.def
 	python3 scripts/check_floorplan.py --def $<
@@ -139,9 +144,20 @@ $(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
 	done
 views: $(VIEWS)/$(TOP).lef $(FINAL_GDS)
 
-# the whole sign-off run from a clean checkout, then the project's own checks on the final netlist and layout
-signoff: $(FINAL_GDS) $(FINAL_DB)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+# The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
+# every file still has the sum written here, so it judges one build.
+MANIFEST = $(BUILD)/final/manifest.sha256
+$(MANIFEST): $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
+	sha256sum $^ $(wildcard $(STAMPS)/*.sha) > $@.new && mv $@.new $@
+manifest: $(MANIFEST)
+	@sha256sum --quiet -c $(MANIFEST) || { echo "$(BUILD) holds files of another build"; exit 1; }
+	@echo "manifest: $$(wc -l < $(MANIFEST)) files of $(BUILD) match"
+
+# the whole sign-off run from a clean checkout, with its figures recorded in runs/signoff.csv, then the
+# project's own checks on the final netlist and layout
+signoff: manifest
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) --record; status=$$?; $(MAKE) own-checks || status=1; \
+	  $(MAKE) manifest || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)
@@ -153,7 +169,7 @@ model:
 
 # what CI runs
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) place
 	$(MAKE) place-report
 	$(MAKE) check-constraints

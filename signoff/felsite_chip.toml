@@ -2,10 +2,14 @@ include = "signoff/felsite_chip.limits.toml"
 design = "design.json"
 patience = 10
 
+# the build folder that every file below comes from; make passes its own with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/felsite_chip.v"
-odb = "build/final/felsite_chip.odb"
-gds = "build/final/felsite_chip.gds"
+synth = "$build/synth/felsite_chip.v"
+odb = "$build/final/felsite_chip.odb"
+gds = "$build/final/felsite_chip.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
