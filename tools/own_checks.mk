@@ -1,4 +1,4 @@
-OWN_DIR ?= $(BUILD)/own_checks
+override OWN_DIR := $(BUILD)/own_checks
 ROUTED_DEF = $(PNR_DIR)/6_final.def
 OWN_NETLIST ?= $(if $(wildcard $(PNR_DIR)/6_final.v),$(PNR_DIR)/6_final.v,$(PLACED_NETLIST))
 OWN_DB ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PNR_DIR)/3_3_detail_place.odb)
@@ -24,10 +24,12 @@ $(POWER_DIR)/%/VSS.em.csv: $(POWER_DIR)/activity.json scripts/power_grid.tcl
 	  SDC=constraints/$(if $(filter bist,$*),bist,func).sdc \
 	  $(PNR) scripts/power_grid.tcl > $(POWER_DIR)/$*.grid.log 2>&1 || { tail -n 30 $(POWER_DIR)/$*.grid.log; exit 1; }
 
+# After a whole sign-off run of this build its own currents are read; otherwise a run of the power and ir
+# checks alone makes them.
 ifneq ($(wildcard $(ROUTED_DEF)),)
-WORKLOAD_CURRENTS = $(OWN_DIR)/so_ir/ir/VSS.current.csv
-$(WORKLOAD_CURRENTS): $(ROUTED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(OWN_DIR)/so_ir -j $(THREADS)
+WORKLOAD_CURRENTS = $(if $(wildcard $(SIGNOFF_OUT)/ir/VSS.current.csv),$(SIGNOFF_OUT)/ir/VSS.current.csv,$(OWN_DIR)/so_ir/ir/VSS.current.csv)
+$(OWN_DIR)/so_ir/ir/VSS.current.csv: $(ROUTED_DEF)
+	$(SIGNOFF_RUN) --only power,ir --out $(OWN_DIR)/so_ir
 else
 WORKLOAD_CURRENTS = $(POWER_DIR)/workload/VSS.em.csv
 endif
