@@ -2,6 +2,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import subprocess
 import sys
@@ -15,7 +16,8 @@ DENSITY_SHARE = 0.70
 POWER_FACTOR = 1.25
 DROP_LIMIT_PCT = 1.6
 DROP_LIMIT_SCALED_PCT = 2.0
-BUCKET_UM = 50.0
+BUCKET_UM = 10.0
+VIA_REACH_UM = 2.5
 SIGNAL = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 
 
@@ -211,22 +213,24 @@ class Shapes:
         self.cut_of = {}
         self.count = 0
         with open(path) as handle:
-            for row in csv.DictReader(handle):
+            rows = csv.DictReader(handle)
+            if "role" not in (rows.fieldnames or []):
+                raise CheckError(f"{path} has no role column")
+            for row in rows:
                 if row["net"] != net:
                     continue
                 box = tuple(float(row[key]) for key in ("xlo", "ylo", "xhi", "yhi"))
                 if row["kind"] == "via":
                     item = {"box": box, "layers": frozenset(row["layer"].split("/")), "cut_layer": row["cut_layer"],
-                            "cuts": int(row["cuts"]), "cut_area": float(row["cut_area"]),
-                            "owner": row["owner"], "current": 0.0}
+                            "cuts": int(row["cuts"]), "cut_area": float(row["cut_area"]), "role": row["role"],
+                            "current": 0.0}
                     self.vias[row["cut_layer"]].append(item)
                     self.cut_of[item["layers"]] = row["cut_layer"]
                     # a stacked via's metal is the only wire on the layers between its ends
                     for layer in item["layers"]:
-                        self.wires[layer].append({"box": box, "kind": "via metal"})
+                        self.wires[layer].append({"box": box, "role": "via metal"})
                 else:
-                    kind = "pad" if row["owner"] == "pad" else ("macro pin" if row["owner"] == "macro" else "strap")
-                    self.wires[row["layer"]].append({"box": box, "kind": kind})
+                    self.wires[row["layer"]].append({"box": box, "role": row["role"]})
                 self.count += 1
         if self.count == 0:
             raise CheckError(f"{path} holds no shapes of {net}")
@@ -248,6 +252,19 @@ class Shapes:
         slack = 0.001
         return [item for item in buckets.get((int(x // BUCKET_UM), int(y // BUCKET_UM)), [])
                 if item["box"][0] - slack <= x <= item["box"][2] + slack and item["box"][1] - slack <= y <= item["box"][3] + slack]
+
+    @staticmethod
+    def nearest(buckets, points, reach):
+        best = None
+        for x, y in points:
+            for bx in range(int((x - reach) // BUCKET_UM), int((x + reach) // BUCKET_UM) + 1):
+                for by in range(int((y - reach) // BUCKET_UM), int((y + reach) // BUCKET_UM) + 1):
+                    for item in buckets.get((bx, by), []):
+                        xlo, ylo, xhi, yhi = item["box"]
+                        distance = math.hypot(max(xlo - x, 0.0, x - xhi), max(ylo - y, 0.0, y - yhi))
+                        if distance <= reach and (best is None or distance < best[0]):
+                            best = (distance, item)
+        return best
 
 
 # segments of sign-off's NET.current.csv or of the estimate's NET.em.csv, in amperes
@@ -274,19 +291,29 @@ def read_segments(path):
 def worst_drop(path, net):
     with open(path) as handle:
         rows = csv.DictReader(handle)
-        column = next((name for name in rows.fieldnames or [] if name.strip().lower() == "voltage"), None)
-        if column is None:
+        columns = {name.strip().lower(): name for name in rows.fieldnames or []}
+        if "voltage" not in columns:
             raise CheckError(f"{path} has no voltage column")
-        volts = [float(row[column]) for row in rows]
-    if not volts:
+        pins = [(float(row[columns["voltage"]]), row) for row in rows]
+    if not pins:
         raise CheckError(f"{path} holds no pins")
-    return max(SUPPLY_VOLTS - min(volts), 0.0) if net == "VDD" else max(max(volts), 0.0)
+    volts, row = min(pins, key=lambda pin: pin[0]) if net == "VDD" else max(pins, key=lambda pin: pin[0])
+    drop = max(SUPPLY_VOLTS - volts, 0.0) if net == "VDD" else max(volts, 0.0)
+    where = " ".join(row.get(columns.get(key, ""), "") or "" for key in ("instance", "terminal"))
+    if "x location" in columns and "y location" in columns:
+        where += f" at ({float(row[columns['x location']]):.1f}, {float(row[columns['y location']]):.1f})"
+    return drop, where.strip()
 
 
-# worst share of the limit by kind and layer, and the segments that lie on no shape
+# Worst share of 70% of the DC limit by role and layer, and the segments that lie on no shape. A wire segment
+# takes the narrower side of the widest shape that holds both its ends (else its middle), so a segment that
+# crosses a strap is judged at the strap's width. A via segment whose nodes fall just outside the via's box, as
+# the analysis grid can place them, goes to the nearest via of its layers within VIA_REACH_UM.
 def densities(segments, shapes, limits, scale):
     worst = {}
     unmatched = []
+    reached = []
+    judged = defaultdict(int)
 
     def limit_of(layer):
         if layer not in limits:
@@ -299,29 +326,36 @@ def densities(segments, shapes, limits, scale):
 
     for layer0, x0, y0, layer1, x1, y1, amperes in segments:
         milliamps = amperes * 1e3 * scale
+        ends = ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2))
         if layer0 != layer1:
             cut = shapes.cut_of.get(frozenset((layer0, layer1)))
-            # the two ends of a via can lie on different node grids, so either end or the middle may fall in it
+            buckets = shapes.vias.get(cut, {})
             found = []
-            for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
-                found = found or [item for item in Shapes.find(shapes.vias.get(cut, {}), x, y)
-                                  if item["layers"] == {layer0, layer1}]
+            for x, y in ends:
+                found = found or [item for item in Shapes.find(buckets, x, y) if item["layers"] == {layer0, layer1}]
             if not found:
-                unmatched.append((layer0, x0, y0, layer1))
-                continue
+                near = Shapes.nearest(buckets, ends, VIA_REACH_UM)
+                if near is None or near[1]["layers"] != {layer0, layer1}:
+                    unmatched.append((layer0, x0, y0, layer1))
+                    continue
+                reached.append(near[0])
+                found = [near[1]]
             found[0]["current"] += milliamps
             continue
-        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        x, y = ends[2]
         found = Shapes.find(shapes.wires.get(layer0, {}), x, y)
         if not found:
             unmatched.append((layer0, x, y, layer0))
             continue
-        across = [(box[3] - box[1]) if abs(y1 - y0) <= abs(x1 - x0) else (box[2] - box[0])
-                  for box in (item["box"] for item in found)]
-        width = max(across)
-        kind = found[across.index(width)]["kind"]
-        note((kind, layer0), milliamps / width / limit_of(layer0),
-             f"{milliamps:.3f} mA over {width:.2f} um at ({x:.1f}, {y:.1f})")
+        whole = [item for item in found
+                 if all(item["box"][0] - 0.001 <= px <= item["box"][2] + 0.001 and
+                        item["box"][1] - 0.001 <= py <= item["box"][3] + 0.001 for px, py in ends[:2])]
+        widths = [(min(box[2] - box[0], box[3] - box[1]), item["role"])
+                  for box, item in ((item["box"], item) for item in (whole or found))]
+        width, role = max(widths)
+        judged[role] += 1
+        note((role, layer0), milliamps / width / limit_of(layer0),
+             f"{milliamps:.4f} mA over {width:.2f} um at ({x:.1f}, {y:.1f})")
 
     for cut, buckets in shapes.vias.items():
         seen = set()
@@ -330,13 +364,13 @@ def densities(segments, shapes, limits, scale):
                 if id(item) in seen or item["current"] == 0.0:
                     continue
                 seen.add(id(item))
-                kind = "pad via" if item["owner"] == "pad" else "via"
+                judged[item["role"]] += 1
                 per_area = item["current"] / item["cut_area"]
                 xlo, ylo, xhi, yhi = item["box"]
-                note((kind, cut), per_area / limit_of(cut),
-                     f"{item['current']:.3f} mA in {item['cuts']} cuts of {item['cut_area']:.3f} um2 "
+                note((item["role"], cut), per_area / limit_of(cut),
+                     f"{item['current']:.4f} mA in {item['cuts']} cuts of {item['cut_area']:.3f} um2 "
                      f"at ({(xlo + xhi) / 2:.1f}, {(ylo + yhi) / 2:.1f})")
-    return worst, unmatched
+    return worst, unmatched, reached, judged
 
 
 def case_files(folder, net):
@@ -367,7 +401,7 @@ def case_power(folder):
             groups[words[0]] = float(words[4]) * 1e3
     if "Total" not in groups or "Pad" not in groups:
         raise CheckError(f"{rpt}: no Total or Pad line")
-    return groups["Total"] - groups["Pad"], (f"estimate from gate-level activity on the placed netlist, typical Liberty "
+    return groups["Total"] - groups["Pad"], (f"estimate from simulated gate-level activity and the router's grid analysis, typical Liberty "
                                              f"(SRAM {groups.get('Macro', 0.0):.1f} mW from the macros' typical Liberty)")
 
 
@@ -385,15 +419,26 @@ def check(args):
             currents, voltages, source = case_files(folder, net)
             shapes = Shapes(args.shapes, net)
             segments = read_segments(currents)
-            worst, unmatched = densities(segments, shapes, limits, POWER_FACTOR)
-            drop = worst_drop(voltages, net) * 1e3
+            worst, unmatched, reached, judged = densities(segments, shapes, limits, POWER_FACTOR)
+            drop, drop_where = worst_drop(voltages, net)
+            drop *= 1e3
             drop_pct = 100 * drop / 1e3 / SUPPLY_VOLTS
-            print(f"{name} {net}: {len(segments)} segments ({source}), {shapes.count} shapes")
-            for (kind, layer), (used, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
+            print(f"{name} {net}: {len(segments)} segments ({source}), {shapes.count} shapes, judged by role: "
+                  + ", ".join(f"{role} {count}" for role, count in sorted(judged.items())))
+            if reached:
+                print(f"  {len(reached)} via segments placed on the nearest via of their layers, at most "
+                      f"{max(reached):.2f} um from its box")
+            print(f"  {'role':12} {'layer':9} {'DC limit':>8} {'70% bar':>8}  at {POWER_FACTOR} x power")
+            layers = {}
+            for (role, layer), (used, where) in sorted(worst.items(), key=lambda item: (item[0][1], -item[1][0])):
                 verdict = "ok" if used <= 1.0 else "FAIL"
-                print(f"  {kind:10} {layer:9} {100 * used:6.1f}% of 70% of the LEF limit at {POWER_FACTOR} x power, "
-                      f"{where} {verdict}")
+                print(f"  {role:12} {layer:9} {100 * DENSITY_SHARE * used:7.1f}% {100 * used:7.1f}%  {where} {verdict}")
                 failed += used > 1.0
+                if layer not in layers or used > layers[layer][0]:
+                    layers[layer] = (used, role)
+            print(f"  worst by layer: " + ", ".join(f"{layer} {100 * DENSITY_SHARE * used:.1f}% of DC "
+                                                   f"({100 * used:.1f}% of the bar, {role})"
+                                                   for layer, (used, role) in sorted(layers.items())))
             if unmatched:
                 failed += 1
                 layer0, x, y, layer1 = unmatched[0]
@@ -402,12 +447,12 @@ def check(args):
             if name == "workload":
                 verdicts = [drop_pct <= DROP_LIMIT_PCT, scaled <= DROP_LIMIT_SCALED_PCT]
                 print(f"  static drop {drop:.2f} mV ({drop_pct:.2f}%, limit {DROP_LIMIT_PCT}%), at {POWER_FACTOR} x "
-                      f"{drop * POWER_FACTOR:.2f} mV ({scaled:.2f}%, limit {DROP_LIMIT_SCALED_PCT}%) "
+                      f"{drop * POWER_FACTOR:.2f} mV ({scaled:.2f}%, limit {DROP_LIMIT_SCALED_PCT}%), worst at {drop_where} "
                       f"{'ok' if all(verdicts) else 'FAIL'}")
                 failed += not all(verdicts)
             else:
                 print(f"  static drop {drop:.2f} mV ({drop_pct:.2f}%), at {POWER_FACTOR} x {drop * POWER_FACTOR:.2f} mV "
-                      f"({scaled:.2f}%), limit {DROP_LIMIT_SCALED_PCT}% {'ok' if scaled <= DROP_LIMIT_SCALED_PCT else 'FAIL'}")
+                      f"({scaled:.2f}%), limit {DROP_LIMIT_SCALED_PCT}%, worst at {drop_where} {'ok' if scaled <= DROP_LIMIT_SCALED_PCT else 'FAIL'}")
                 failed += scaled > DROP_LIMIT_SCALED_PCT
     print(f"power density: {'FAIL' if failed else 'pass'}, {failed} items over their limits or unjudged")
     return 1 if failed else 0

@@ -22,32 +22,97 @@ proc microns {values} {
   lmap value $values { format %.4f [expr {double($value) / $dbu}] }
 }
 
-# supply shapes: special wires, vias with their cuts, and the pins of macros and pads
+# supply shapes by role: rails, straps, ring, pad connections, via stacks, and the pins of cells, macros and pads
 set shapes [open $out/shapes.csv w]
-puts $shapes "net,kind,layer,cut_layer,xlo,ylo,xhi,yhi,cuts,cut_area,owner"
+puts $shapes "net,kind,layer,cut_layer,xlo,ylo,xhi,yhi,cuts,cut_area,owner,role"
 set pad_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $supply_pads} {
-    lappend pad_boxes [$inst getBBox]
+    set box [$inst getBBox]
+    lappend pad_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc owner {xlo ylo xhi yhi} {
-  global pad_boxes
-  foreach box $pad_boxes {
-    if {$xlo >= [$box xMin] && $xhi <= [$box xMax] && $ylo >= [$box yMin] && $yhi <= [$box yMax]} {
-      return pad
+proc overlaps {box boxes} {
+  lassign $box xlo ylo xhi yhi
+  foreach other $boxes {
+    lassign $other oxlo oylo oxhi oyhi
+    if {$xlo < $oxhi && $xhi > $oxlo && $ylo < $oyhi && $yhi > $oylo} {
+      return 1
     }
   }
-  return grid
+  return 0
+}
+proc inside {box boxes} {
+  lassign $box xlo ylo xhi yhi
+  foreach other $boxes {
+    lassign $other oxlo oylo oxhi oyhi
+    if {$xlo >= $oxlo && $xhi <= $oxhi && $ylo >= $oylo && $yhi <= $oyhi} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# rails by row boundary, so that a cell pin's bar on the rail is left out and its fingers are kept
+set rail_bands [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        dict set rail_bands "$net_name [$sbox yMin] [$sbox yMax]" 1
+      }
+    }
+  }
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
+  set rails {}
+  set pad_straps {}
+  set rings {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {![$sbox isVia] && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails $box
+      } elseif {![$sbox isVia] && [$sbox getWireShapeType] eq "STRIPE" && [overlaps $box $pad_boxes]} {
+        lappend pad_straps $box
+      } elseif {![$sbox isVia] && [$sbox getWireShapeType] eq "RING"} {
+        lappend rings $box
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      set type [$sbox getWireShapeType]
+      set owner [expr {[inside $box $pad_boxes] ? "pad" : "grid"}]
       if {![$sbox isVia]} {
-        puts $shapes [join [list $net_name wire [[$sbox getTechLayer] getName] - {*}[microns $box] 0 0 [owner {*}$box]] ,]
+        set layer [[$sbox getTechLayer] getName]
+        if {$type eq "FOLLOWPIN"} {
+          set role rail
+        } elseif {$type eq "RING"} {
+          set role ring
+        } elseif {$type eq "DRCFILL"} {
+          set role "stack metal"
+        } elseif {[overlaps $box $pad_boxes]} {
+          set role "pad strap"
+        } elseif {$layer eq "Metal5"} {
+          set role "macro strap"
+        } elseif {$type eq "STRIPE"} {
+          set role strap
+        } else {
+          error "$net_name $layer wire of shape type $type at [microns $box] has no role"
+        }
+        puts $shapes [join [list $net_name wire $layer - {*}[microns $box] 0 0 $owner $role] ,]
         continue
       }
       set cuts 0
@@ -64,16 +129,27 @@ foreach net_name {VDD VSS} {
         }
       }
       set metals [lsort -unique $metals]
-      puts $shapes [join [list $net_name via [join $metals /] $cut_layer {*}[microns $box] $cuts [format %.5f $area] [owner {*}$box]] ,]
+      if {[overlaps $box $pad_boxes] || [overlaps $box $pad_straps]} {
+        set role "pad via"
+      } elseif {$type eq "RING" || [overlaps $box $rings]} {
+        set role "ring via"
+      } elseif {$cut_layer eq "TopVia2"} {
+        set role "strap via"
+      } elseif {[overlaps $box $rails]} {
+        set role "rail stack"
+      } elseif {[overlaps $box $macro_boxes]} {
+        set role "macro via"
+      } else {
+        set role "strap via"
+      }
+      puts $shapes [join [list $net_name via [join $metals /] $cut_layer {*}[microns $box] $cuts [format %.5f $area] $owner $role] ,]
     }
   }
 
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match CORE* [$master getType]]} {
-      continue
-    }
+    set core [string match CORE* [$master getType]]
     set transform [$inst getTransform]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach geometry [$mpin getGeometry] {
@@ -85,8 +161,20 @@ foreach net_name {VDD VSS} {
         $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
         $transform apply $rect
         set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        set kind [expr {[$master getType] eq "BLOCK" ? "macro" : "pad"}]
-        puts $shapes [join [list $net_name pin [$layer getName] - {*}[microns $box] 0 0 $kind] ,]
+        if {$core && [dict exists $rail_bands "$net_name [$rect yMin] [$rect yMax]"]} {
+          continue
+        }
+        if {$core} {
+          set kind cell
+          set role "cell pin"
+        } elseif {[$master getType] eq "BLOCK"} {
+          set kind macro
+          set role "macro pin"
+        } else {
+          set kind pad
+          set role "pad pin"
+        }
+        puts $shapes [join [list $net_name pin [$layer getName] - {*}[microns $box] 0 0 $kind $role] ,]
       }
     }
   }
