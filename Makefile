@@ -44,7 +44,9 @@ define stamp
 	@mkdir -p $(@D)
 	@test -n "$(TOP)" || { echo "$(DESIGN) names no design"; exit 1; }
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(PDK_ROOT) $(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; \
+	elif [ -n "$(JUDGED)" ]; then rm $@.new; echo "$(@F): inputs changed since the build that sign-off judged"; exit 1; \
+	else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 $(STAMPS)/synth.sha: $(DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -155,9 +157,11 @@ manifest: $(MANIFEST)
 
 # the whole sign-off run from a clean checkout, with its figures recorded in runs/signoff.csv, then the
 # project's own checks on the final netlist and layout
+# JUDGED stops every step from running again, so that an edit made during the run fails the own checks
+# instead of rebuilding the layout under them.
 signoff: manifest
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) --record; status=$$?; $(MAKE) own-checks || status=1; \
-	  $(MAKE) manifest || status=1; exit $$status
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) --record; status=$$?; $(MAKE) own-checks JUDGED=1 || status=1; \
+	  $(MAKE) manifest JUDGED=1 || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)

@@ -71,13 +71,30 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# Sign-off times each corner on the nominal extraction with its capacitance scaled by 1.12 (slow) and 0.88
+# (fast), so each scene reads a copy scaled the same way.
+set capacitance_scale {slow 1.12 fast 0.88}
+proc read_corner_parasitics {spef} {
+  write_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach {corner scale} $::capacitance_scale {
+    if {![regsub -line {^\*C_UNIT\s+1\s+PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no *C_UNIT 1 PF in $spef"
+    }
+    set copy [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $copy $scaled
+    close $copy
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
 # extracted parasitics of the routed design
 # The port pins reach their pads only in the final stage, so the port nets are open here and the extraction is
 # told to keep them.
-set spef $build/5_3_eco_routed.spef
 extract_parasitics -allow_connection_faults -ext_model_file $extraction_rules
-write_spef $spef
-read_spef $spef
+read_corner_parasitics $build/5_3_eco_routed.spef
 
 puts "eco before repair"
 foreach scene [get_scenes] {
@@ -205,8 +222,7 @@ puts "antenna violations: $antenna_count"
 
 # timing on the rerouted design
 extract_parasitics -allow_connection_faults -ext_model_file $extraction_rules
-write_spef $build/5_3_eco.spef
-read_spef $build/5_3_eco.spef
+read_corner_parasitics $build/5_3_eco.spef
 puts "eco after repair"
 report_design_area
 foreach scene [get_scenes] {

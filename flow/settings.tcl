@@ -142,7 +142,9 @@ set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 # engineering change on the routed database
-set eco_setup_margin 0.05
+# The repair aims 0.2 ns clear of setup, so that the routed chip keeps at least the 0.146 ns that run f3 left
+# for integration.
+set eco_setup_margin 0.2
 # sign-off timed the sensor bus input hold 0.03 ns tighter than the router's own extraction, and a first run
 # missed it by 3 ps with a margin of 0.03
 set eco_hold_margin 0.08
