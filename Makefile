@@ -16,7 +16,7 @@ MODES = func shift bist
 SDC_FILES = $(wildcard constraints/*.sdc)
 SETTINGS = flow/settings.tcl
 
-.PHONY: manifest all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
+.PHONY: manifest pictures all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: views $(FINAL_DB)
@@ -110,6 +110,7 @@ equivalence: $(EQ_RUN)/pass
 include flow/stages_cts.mk
 include flow/stages_route.mk
 include flow/stages_eco.mk
+include flow/pads.mk
 
 # setup and hold of the placed design in every mode at the slow and fast corners
 place-report: $(PNR_DIR)/3_3_detail_place.odb
@@ -125,6 +126,12 @@ early: $(PNR_DIR)/3_3_detail_place.def
 
 check-floorplan: $(PNR_DIR)/3_3_detail_place.def
 	python3 scripts/check_floorplan.py --def $<
+
+# placement density and estimated congestion of the whole core, for doc/images
+pictures: $(PNR_DIR)/4_2_repair.def
+	DEF=$< IMAGES=doc/images QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pictures.tcl \
+	  > $(PNR_DIR)/pictures.log 2>&1 || { tail -n 30 $(PNR_DIR)/pictures.log; exit 1; }
+	for image in doc/images/placement_density.png doc/images/congestion.png; do convert $$image -colors 128 PNG8:$$image; done
 
 # the database that sign-off reads, written by OpenROAD from the final DEF with every abstract, pads included
 FINAL_DB = $(BUILD)/final/$(TOP).odb
@@ -161,7 +168,7 @@ manifest: $(MANIFEST)
 # instead of rebuilding the layout under them.
 signoff: manifest
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) --record; status=$$?; $(MAKE) own-checks JUDGED=1 || status=1; \
-	  $(MAKE) manifest JUDGED=1 || status=1; exit $$status
+	  $(MAKE) check-floorplan check-pad-table JUDGED=1 || status=1; $(MAKE) manifest JUDGED=1 || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)

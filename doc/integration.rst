@@ -17,6 +17,8 @@ receiver and formatter. Inputs are ``sg13g2_IOPadIn``, the host bus and
 ``pix_out_clk`` ``sg13g2_IOPadOut16mA``, the scan outputs
 ``sg13g2_IOPadOut4mA`` and ``tdo`` ``sg13g2_IOPadTriOut4mA``.
 
+.. include:: pad_table.rst
+
 Board timing
 ------------
 
@@ -31,8 +33,16 @@ Board timing
      - output delay 4.0 ns max, -1.0 ns min, against ``pix_out_clk``
    * - JTAG and scan
      - 0 to 50% of the tck period in, 0 to 45% out
-   * - every output
-     - 10 pF load; inputs driven by the equivalent of ``sg13g2_buf_4``
+   * - every output but ``tdo``
+     - 10 pF board load
+   * - ``tdo``
+     - 9 pF board load
+   * - every input
+     - driven by the equivalent of ``sg13g2_buf_4``
+
+The kit characterizes its tri-state pad to 10 pF in all, its own pad pin
+(0.17 pF) included, so ``tdo`` is specified and constrained with 9 pF on the
+board. Every other output is specified and constrained with 10 pF.
 
 The host samples the host bus at the rising edge of ``pix_out_clk``. The
 forwarded clock and the data leave through the same kind of pad, so the

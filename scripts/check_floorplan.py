@@ -133,7 +133,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"units": 1000, "die": None, "rows": [], "components": {}, "nets": {}, "blockages": [],
-              "halos": {}, "routed_layers": defaultdict(set), "tracks": set()}
+              "halos": {}, "routed_layers": defaultdict(set), "tracks": set(), "special_nets": {}}
     for section, text in def_statements(path):
         words = text.replace(";", " ").split()
         if section == "HEADER":
@@ -168,6 +168,9 @@ def read_def(path):
             design["nets"][name] = [(unescape(instance), pin) for instance, pin in pins]
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", text):
                 design["routed_layers"][layer].add(name)
+        elif section == "SPECIALNETS":
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0])
+            design["special_nets"][unescape(words[1])] = [(unescape(instance), pin) for instance, pin in pins]
         elif section == "BLOCKAGES":
             if words[1] == "PLACEMENT":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
@@ -199,11 +202,30 @@ def covers(boxes, target):
     return True
 
 
+def read_pad_table(path, failures):
+    columns = ("pad", "edge", "instance", "net", "cell")
+    if not failures.check(Path(path).exists(), f"pad table {path} does not exist"):
+        return []
+    with open(path, newline="") as handle:
+        lines = [(number, line) for number, line in enumerate(handle, 1) if not line.startswith("#")]
+    records = list(zip((number for number, line in lines), csv.reader(line for number, line in lines)))
+    header = records[0][1] if records else []
+    if not failures.check(set(columns) <= set(header), f"pad table {path} lacks one of the columns {', '.join(columns)}"):
+        return []
+    table = []
+    for number, fields in records[1:]:
+        if failures.check(len(fields) == len(header), f"pad table {path} line {number} has {len(fields)} fields, "
+                                                       f"its header {len(header)}"):
+            table.append(dict(zip(header, fields), line=number))
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the floorplan settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/pnr/3_3_detail_place.def"))
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
     parser.add_argument("--pads", default=None, help="pad order table (default: the one that the settings name)")
+    parser.add_argument("--pad-table", default=str(ROOT / "flow/pad_table.csv"), help="the package's pad table")
     parser.add_argument("--limits", default=str(ROOT / "signoff/felsite_chip.limits.toml"))
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder whose sources name the synchronizer instances")
     args = parser.parse_args()
@@ -330,6 +352,64 @@ def main():
                                                   f"{cells[side][2]}, {microns(gap)} um are needed")
     failures.check(pad_count == sum(len(names) for names in order.values()),
                    f"{pad_count} pads on the ring, the table lists {sum(len(names) for names in order.values())}")
+
+    # the package's pad table, counter-clockwise from the south-west corner
+    sequence = []
+    corners = {}
+    for x, y, name in ring["corners"]:
+        north = y > (die[1] + die[3]) / 2
+        east = x > (die[0] + die[2]) / 2
+        corners[f"{'north' if north else 'south'}-{'east' if east else 'west'}"] = name
+    pad_number = 0
+    for index, (corner, edge) in enumerate(zip(("south-west", "south-east", "north-east", "north-west"), ("south", "east", "north", "west"))):
+        if corner in corners:
+            sequence.append((f"C{index + 1}", corner, corners[corner], components[corners[corner]]["master"]))
+        edge_pads = [name for low, high, name in sorted(ring[edge], reverse=edge in ("north", "west"))
+                     if not macros[components[name]["master"]]["class"].startswith("PAD SPACER")]
+        for name in edge_pads:
+            pad_number += 1
+            sequence.append((str(pad_number), edge, name, components[name]["master"]))
+    table = read_pad_table(args.pad_table, failures)
+    shown_order = Path(pad_file).resolve().relative_to(ROOT) if Path(pad_file).resolve().is_relative_to(ROOT) else pad_file
+    south = [row["instance"] for row in table if row["edge"] == "south"]
+    if south != order["south"]:
+        index = next((i for i, (a, b) in enumerate(zip(south, order["south"])) if a != b), min(len(south), len(order["south"])))
+        found = south[index] if index < len(south) else "nothing"
+        wanted = order["south"][index] if index < len(order["south"]) else "nothing"
+        failures.check(False, f"{args.pad_table}: south pad {index + 1} from the west is {found}, "
+                              f"the specified south order of {shown_order} gives {wanted}")
+    misses = []
+    for index in range(max(len(table), len(sequence))):
+        row = table[index] if index < len(table) else None
+        wanted = sequence[index] if index < len(sequence) else None
+        found = (row["pad"], row["edge"], row["instance"], row["cell"]) if row else None
+        if found != wanted:
+            line = f"line {row['line']}" if row else "end of table"
+            misses.append(f"{args.pad_table} {line}: {' '.join(found) if found else 'nothing'}, "
+                          f"the DEF gives {' '.join(wanted) if wanted else 'nothing'}")
+    for message in misses[:5]:
+        failures.check(False, message)
+    failures.check(len(misses) <= 5, f"{args.pad_table}: {len(misses) - 5} more rows differ from the DEF")
+    # A supply pad is bonded on the pin that its cell is named after (iovdd of sg13g2_IOPadIOVdd), and the DEF
+    # joins that pin to its net for every instance at once.
+    pad_nets = {instance: net for group in (nets, design["special_nets"]) for net, pins in group.items()
+                for instance, pin in pins if pin == "pad" and instance != "*"}
+    supply_pins = {pin: net for net, pins in design["special_nets"].items() for instance, pin in pins if instance == "*"}
+    net_misses = 0
+    for row in table:
+        if row["pad"].startswith("C"):
+            wanted = ""
+        elif supply.search(row["cell"]):
+            wanted = supply_pins.get(row["cell"].rpartition("IOPad")[2].lower())
+        else:
+            wanted = pad_nets.get(row["instance"])
+        if row["net"] != wanted:
+            net_misses += 1
+            failures.check(False, f"{args.pad_table} line {row['line']}: {row['instance']} is on {row['net'] or 'no net'}, "
+                                  f"the DEF joins its bond pin to {wanted or 'no net'}")
+    if table and not misses and not net_misses and south == order["south"]:
+        print(f"pad table: {pad_number} pads and {len(corners)} corners as in the DEF, with their nets, "
+              f"south order as in {shown_order}")
 
     # macros, their columns, orientation, pairs, grid and keep-outs
     halo = round(number("macro_halo") * units)
