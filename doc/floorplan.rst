@@ -180,6 +180,48 @@ The receiver (``u_rx``) and the formatter (``u_tx``) are held in two fence
 regions below the lowest macro, the receiver in the west half and the
 formatter in the east half, beside their pads.
 
+Placement and routing density
+-----------------------------
+
+.. figure:: images/placement_density.png
+   :width: 48%
+
+   Placement density after repair (``4_2_repair.def``), drawn by ``make pictures``.
+
+.. figure:: images/congestion.png
+   :width: 48%
+
+   Estimated routing congestion (RUDY) of the same placement. The macros and
+   the pad ring read as full.
+
+The logic forms one column down the spine, from the field and statistics
+macros to the receiver and formatter fences, with the CORDIC and pass-two
+timing in its lower half. One horizontal band of routing crosses the whole
+core at the height of the middle channels (y = 1947 to 2068 um). It holds
+the column buses of the line buffer. The request stage of each column
+(``g_channel[0]``) takes the merged write and read requests and the 64-bit
+write data from the spine, forwards them to the next channel and returns
+the 64-bit read data, and the placer puts both columns' first stages along
+this row, between the spine and the pins of banks 2, 3, 7 and 8. In the
+routed database of run f5 the nets in this band carry 165 mm of horizontal
+wire over the spine, against 20 mm in the south channel (banks 0 and 1) and
+24 mm in the north channel (banks 4, 5, 9 and 10). The band passes global
+and detailed routing without overflow or violations, and its paths are
+clear of the worst setup paths (see the run record).
+
+The west column holds six banks and the east column five, and both hang
+from the north core edge, so that the channels of the two columns lie at
+the same heights and each column bus has the same stage lengths. The core
+height is set by the utilization (see Core), not by the columns, so the
+east column ends 457 um higher than the west. Its foot bank (6) faces south
+into the space below it, which runs from the top of the formatter's fence
+(y = 784 um) to the bank at y = 1251 um. That space is kept open for bank 6's
+pins, so in run f5 it holds only 505 cells, 273 of them the line buffer's
+cells at bank 6 and 223 buffers. The logic clusters along the spine, near
+its macros, and the fences hold the receiver and formatter at their pads,
+so nothing else is drawn there. The same holds for the two fences, which
+contain only the receiver and formatter.
+
 Routing layers and tracks
 -------------------------
 
