@@ -9,7 +9,13 @@ statistics, subtracts it from every pixel, solves phase and amplitude with a
 shared CORDIC, unwraps the two phases to depth and sends one 32-bit result per
 pixel to the host on an 8-bit bus. The chip is one flat level,
 ``felsite_chip``, in IHP SG13G2 with its own pad ring, 14 single-port SRAM
-macros and about 31,000 standard cells, on a 100 MHz pixel clock.
+macros and about 25,400 logic cells, on a 100 MHz pixel clock.
+
+The planned size was first given as about 31,000 cells, an estimate made
+before synthesis. Synthesis of the RTL gave 24,931 logic cells with 16 CORDIC
+iterations and 25,311 with the 18 that the frozen RTL has, without buffers
+and tie cells, so the plan is about 25,400 cells and the ceiling of the
+limits (50,800) is twice that.
 
 The ports, packets and registers are given in :doc:`interface`; this document
 gives the processing rules, the timing of the two passes and the derivation
