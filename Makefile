@@ -142,16 +142,7 @@ $(FINAL_DB): $(STAMPS)/final_db.sha
 	DEF=$(PNR_DIR)/6_final.def ODB=$@ openroad -no_init -no_splash -exit flow/export_odb.tcl > $(@D)/export.log 2>&1 \
 	  || { tail -n 30 $(@D)/export.log; exit 1; }
 
-# hand-off views: the abstract, netlist, constraints and nominal parasitics, and a timing view a corner
-VIEWS = $(BUILD)/views
-$(STAMPS)/views.sha: $(PNR_DIR)/6_final.def flow/handoff.tcl $(SETTINGS) $(SDC_FILES) FORCE
-	$(call stamp)
-$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha
-	for corner in typ slow fast; do \
-	  BUILD=$(PNR_DIR) VIEWS=$(VIEWS) CORNER=$$corner SDC=$(FUNC_SDC) \
-	    $(PNR) flow/handoff.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -n 30 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
-views: $(VIEWS)/$(TOP).lef $(FINAL_GDS)
+include flow/views.mk
 
 # The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
 # every file still has the sum written here, so it judges one build.

@@ -75,3 +75,165 @@ IDCODE
 
 The IDCODE is 32'h1F351001: version 1, part number 0xF351. Its manufacturer
 field is 0 and must be set to the owner's JEDEC code before tape-out.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``views/`` of the build folder
+(``BUILD``). Every view is made from the final layout after the ECO, the
+DEF ``pnr/6_final.def`` from which the database that sign-off reads
+(``final/felsite_chip.odb``) is written. The place-and-route tool cannot
+read that database, so it reads the DEF with the same abstracts. The
+timing views are made in functional mode, one session a corner, each with
+only that corner's libraries loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - how it is made
+   * - ``final/felsite_chip.gds``
+     - layout with seal ring and metal and Activ fill
+     - the final stage (``flow/finish.tcl``)
+   * - ``views/felsite_chip.lef``
+     - abstract: a 3205 by 3580 um block with 51 signal and 4 supply pins
+       on the bond pads, obstructed over the whole die on Metal1 to
+       TopMetal2
+     - ``write_abstract_lef -bloat_occupied_layers`` after an obstruction
+       over the die on each metal, which stands for the seal ring
+   * - ``views/felsite_chip.v``
+     - netlist, with fill cells and bond pads
+     - ``write_verilog``
+   * - ``views/felsite_chip.spef``
+     - nominal parasitics
+     - ``extract_parasitics`` with the platform's ``IHP_rcx_patterns.rules``
+   * - ``views/felsite_chip_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - constraints of each mode, with propagated clocks
+     - ``constraints/MODE.sdc`` read in its own mode and written back
+   * - ``views/felsite_chip_slow_1p08V_125C.lib``,
+       ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing model of the chip in functional mode
+     - ``write_timing_model`` on the SPEF with its capacitance scaled by
+       1.12, 1.0 and 0.88, as sign-off scales it
+
+``flow/views.mk`` holds the rules and ``flow/handoff.tcl`` the sessions.
+Note that the timing views carry no on-chip variation: the ±5% derates of
+``constraints/environment.sdc`` must be applied to the cell by its reader.
+The SDC's driving cell does not enter the model, and path exceptions with
+``-through`` or ``-to`` are left out of it, which can only make the model
+tighter than sign-off.
+
+Checks
+~~~~~~
+
+``make check-views`` runs ``scripts/check_views.py``, which reads each view
+as integration would and fails on any view it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked
+   * - GDS
+     - one top cell ``felsite_chip`` whose outline is the die, seal ring
+       (EdgeSeal) within 60 um of every edge, fill on every layer that the
+       platform's layer map gives a fill datatype
+   * - LEF
+     - one macro, its size the die, every port of the DEF a pin with the
+       DEF's direction and exactly its pin shapes, obstructions covering the
+       die on every layer that the layout routes on
+   * - netlist
+     - module ``felsite_chip``, its ports those of the DEF and the RTL, one
+       instance for every component of the DEF
+   * - SPEF
+     - design name, ports, nets with parasitics for every routed net of the
+       DEF, the file complete
+   * - SDC
+     - one for each mode, read as Tcl, its clocks, port delays, loads and
+       derates those of the mode's own SDC
+   * - Liberty
+     - parses, every port with its direction and the supply pins, corner in
+       the library name with its ``nom_voltage`` and ``nom_temperature``,
+       port timing within the board budgets of ``constraints/func.sdc``
+   * - all Liberty views
+     - every delay table of the slow view slower than the typical one, and
+       that slower than the fast one, at every point of the slow view's
+       index (1320 points)
+
+Input setup and hold constraints are taken at their worst over the whole
+table. Output delays are taken at the board load of ``environment.sdc``
+with the ±5% derate applied, worst over the clock pin's slew, and the host
+bus is judged against the delay of ``pix_out_clk`` at the same slew. No
+clock uncertainty is added. The least margins of the views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - slow
+     - typical
+     - fast
+   * - sensor bus setup
+     - 3.35 ns
+     - 3.47 ns
+     - 3.58 ns
+   * - sensor bus hold
+     - 0.21 ns
+     - 0.52 ns
+     - 0.71 ns
+   * - host bus setup
+     - 0.28 ns
+     - 2.40 ns
+     - 3.55 ns
+   * - host bus hold
+     - 2.35 ns
+     - 0.89 ns
+     - 0.13 ns
+   * - ``tdi`` and ``tms`` setup
+     - 15.43 ns
+     - 16.50 ns
+     - 17.12 ns
+   * - ``tdi`` and ``tms`` hold
+     - 0.82 ns
+     - 0.49 ns
+     - 0.34 ns
+   * - ``tdo`` late
+     - 8.48 ns
+     - 13.65 ns
+     - 16.33 ns
+   * - ``tdo`` early
+     - 4.97 ns
+     - 2.85 ns
+     - 1.78 ns
+
+Sign-off, which adds the clock uncertainty and credits the common clock
+path, gave 0.28 ns of host bus setup at the slow corner and 0.21 ns of host
+bus hold at the fast one.
+
+The views in these tables were made by ``make views check-views THREADS=3``
+in a build folder of their own, a copy of the finished build whose final
+DEF has the SHA-256 sum ``1edf45bad359...`` listed in its
+``final/manifest.sha256``. The stamps of a copied build name the folder it
+was first built in, so make's ``-o`` held the final DEF, netlist and GDS as
+they were. All 11 checks passed. With the pin ``tdo``
+removed from a copy of the LEF, the LEF check failed (``pins missing
+['tdo']``) and the command exited 1.
+
+Not checked
+~~~~~~~~~~~
+
+* The Liberty views' arcs beyond the port budgets: clock tree paths, pulse
+  widths, minimum periods, pin capacitances and limits. The output pads'
+  ``max_capacitance`` (0.66 to 6.5 pF) lies below the 10 pF board load,
+  which sign-off accepts for the pads under ``[[timing.macro_pin]]``.
+* Scan ports in shift mode. In functional mode ``scan_out`` is held low and
+  ``scan_in`` reaches only the heads of the chains, so none of the 16 scan
+  ports has an arc against ``tck``. The shift and BIST modes have no timing
+  view.
+* The values of the SPEF. Seven nets driven by repair buffers have no load
+  and no wire (``net1208``, for example), so they have no parasitics.
+* The layout and the netlist beyond the points above. Design rules, LVS and
+  equivalence are sign-off's.
+* The SRAMs' fast views, which the kit characterizes at -55 °C, in a corner
+  that is otherwise at -40 °C.
