@@ -147,8 +147,11 @@ include flow/views.mk
 # The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
 # every file still has the sum written here, so it judges one build.
 MANIFEST = $(BUILD)/final/manifest.sha256
-$(MANIFEST): $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
-	sha256sum $^ $(wildcard $(STAMPS)/*.sha) > $@.new && mv $@.new $@
+MANIFEST_FILES = $(FINAL_GDS) $(FINAL_DB) $(SYNTH_NETLIST) $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v
+# The manifest follows the stamps, so a file copied in by hand, newer than the manifest but from no step of
+# this build, fails the check instead of being listed.
+$(MANIFEST): $(STAMPS)/synth.sha $(STAMPS)/6_final.sha $(STAMPS)/final_db.sha | $(MANIFEST_FILES)
+	sha256sum $(MANIFEST_FILES) $(wildcard $(STAMPS)/*.sha) > $@.new && mv $@.new $@
 manifest: $(MANIFEST)
 	@sha256sum --quiet -c $(MANIFEST) || { echo "$(BUILD) holds files of another build"; exit 1; }
 	@echo "manifest: $$(wc -l < $(MANIFEST)) files of $(BUILD) match"

@@ -127,3 +127,21 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 664,380 cells
+   * - :doc:`f4 <f4_whole_after_eco>`
+     - 18ec6f0
+     - whole sign-off run after the ECO, from an empty build
+     - +0.008 (sign-off)
+     - 0.00
+     - +0.098 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 654,093 cells
+   * - :doc:`f5 <f5_signoff_pass>`
+     - fb50008
+     - whole sign-off run from an empty build, SIGNOFF PASS
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 655,220 cells

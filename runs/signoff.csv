@@ -1,0 +1,17 @@
+name,figure,value
+felsite_chip,bench_clocks_per_pixel,4
+felsite_chip,bench_cycles,70625
+felsite_chip,bench_latency_excess_clocks,47
+felsite_chip,cell_area_um2,655220
+felsite_chip,core_area_um2,7.15694e+06
+felsite_chip,die_area_um2,1.14739e+07
+felsite_chip,excepted_endpoints,6666
+felsite_chip,exceptions,23
+felsite_chip,hold_slack_ns,0.10883
+felsite_chip,max_delays_ns,70
+felsite_chip,period_ns,10
+felsite_chip,power_mw,52.4929
+felsite_chip,setup_slack_ns,0.277947
+felsite_chip,synth_cells,27074
+felsite_chip,timed_endpoints,51181
+felsite_chip,wire_length_um,2.79142e+06
