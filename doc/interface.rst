@@ -305,41 +305,96 @@ described in :doc:`test`.
 Requests that meet
 ------------------
 
+Where two requests can meet on one resource, the outcome is fixed as below,
+or the order is free. The last column names the bench run that shows it
+(:doc:`verification`). The first four rows are inside the datapath and are
+seen at the pins only through the results, which every streaming run
+compares with the model.
+
 .. list-table::
    :header-rows: 1
+   :widths: 16 24 44 16
 
    * - resource
      - requests that can meet
      - outcome
+     - run
    * - line-buffer bank
      - receiver write and pass-two read
      - never in one clock: writes in phase 0, reads in phase 2; a read of
        slot ``(n - 16) mod 17`` during line ``n`` always returns line
        ``n - 16``
+     - every streaming run
    * - line-buffer slot
      - line ``n + 1`` written while line ``n - 16`` is read
      - different slots; slot ``(n + 1) mod 17`` is read during line ``n`` and
        written only during line ``n + 1``
+     - every streaming run
    * - statistics entry
      - pass-one read-modify-write and smoother read of one tile
      - the smoother reads a tile of row ``t + 1`` only after pass one's last
        write to it in that row, so it sees the complete sum
+     - every streaming run
    * - field entry
      - smoother write of row ``t`` and pass-two read of row ``t - 2`` (same
        slot)
      - pass two reads column ``c`` (at line time ``32 c - 13`` and
        ``32 c - 5``) before the smoother writes it (at ``32 c + 93``)
+     - every streaming run
    * - configuration
-     - packet write and a unit's shadow copy
+     - packet write while a frame streams, and a unit's shadow copy
      - a write lands in the master register at once; a unit uses the value
-       of its shadow copy, taken at its frame start
+       of its shadow copy, taken at its frame start, so a frame still in
+       pass two is finished on the old values
+     - ``config``, ``errors``
    * - SRAM port
      - memory BIST and functional access
      - BIST owns every macro from the start of a run until its request
        falls, and the functional datapath is held in reset meanwhile; after
        BIST the receiver waits for the next frame start
+     - ``mbist``
+   * - sensor and host bus
+     - BIST request while a frame streams in and its results go out
+     - no host byte is sent in the run, which starts at the third pixel
+       clock edge after the request rises; the bytes sent before it are the
+       start of the stream, cut anywhere, and the sensor bus is ignored
+       until the request falls
+     - ``mbist``
+   * - BIST run
+     - ``trst_n`` or ``rst_n`` during a run
+     - ``trst_n`` drops the request and aborts the run with status 0;
+       ``rst_n`` restarts it from the beginning while the request is high
+       and leaves the status as it was
+     - ``reset_tap``, ``mbist``
+   * - pixel datapath
+     - ``trst_n`` while a frame streams
+     - the stream goes on unchanged; the TAP takes its first access at the
+       third rising edge of ``tck`` after ``trst_n`` rises
+     - ``reset_tap``
+   * - BIST request
+     - the request transfer into the pixel domain and either reset
+     - after ``rst_n`` the run starts from the later of the request and the
+       reset's release; ``trst_n`` drops the request and no result is loaded
+     - ``mbist``, ``reset_tap``
    * - BIST status
      - status capture by the TAP and a pixel-domain reset
      - the status register is loaded only when the synchronized done rises,
        from pass flags that are 0 in reset, so a cut transfer shows a
        failure, never a pass
+     - ``bist_crossing``
+   * - BIST status
+     - status capture by the TAP and ``trst_n``
+     - the status reads 0 after ``trst_n`` at any point of the transfer, and
+       the next request gives a full run
+     - ``reset_tap``
+   * - BIST status
+     - request falling at the ``tck`` edge that first samples done
+     - the status stays 0, because it is loaded only while the request is
+       high
+     - ``mbist_fault``
+   * - both domains
+     - ``rst_n`` and ``trst_n`` together
+     - the order of the two releases is free (``reset_both`` releases
+       ``rst_n`` first, ``jtag`` releases ``trst_n`` first); each domain
+       takes its first access as after its own reset
+     - ``reset_both``, ``jtag``

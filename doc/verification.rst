@@ -76,7 +76,9 @@ Timing at the pins
 ``pix_in_clk`` rises at ``P / 2 + k P``. The sensor bus and ``rst_n`` change
 at its falling edge. Stimulus cycle 0 is the first rising edge of
 ``pix_in_clk`` at which ``rst_n`` is high, and line ``k`` of
-``stimulus.hex`` is sampled at cycle ``k``. A reset at cycle ``a`` of length
+``stimulus.hex`` is sampled at cycle ``k``. The one exception is the last
+case of ``reset_pixel``, which is started two cycles before its first beat,
+at the first edge with ``rst_n`` high. A reset at cycle ``a`` of length
 ``L`` holds ``rst_n`` low at cycles ``a`` to ``a + L - 1``, so the first
 frame start that the receiver must accept is one whose SAV begins at cycle
 ``a + L + 2``, as the reference model assumes.
@@ -215,15 +217,19 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
      - ``rst_n`` low for the case's 3 cycles in the middle of a frame, the
        bytes before the reset against ``expected_before.hex`` and every byte
        after it against ``expected.hex``, including the frame that starts at
-       the first cycle allowed
+       the first cycle allowed. Then ``extremes``, which writes every
+       register, ``rst_n`` low for 3 cycles, and ``config`` with its first
+       SAV at the first cycle allowed. Its first frame must come out as on
+       the reset values of the registers
    * - ``+test=reset_tap``
      - ``trst_n`` for two periods in the middle of an IDCODE shift while the
        case streams, with every byte still compared. IDCODE is read at the
        first rising edge allowed and the status register is cleared. Then
        ``trst_n``
        3,000 clocks into a BIST run: status 0 right after and after the time
-       the run would have ended, and the case played again without
-       ``rst_n``, which shows that the datapath was released
+       the run would have ended. Then the ``trst_n`` sweep of `Resets and
+       crossings`_, and the case played again without ``rst_n``, which shows
+       that the datapath was released
    * - ``+test=reset_both +seed=N``
      - 2,000 to 20,000 clocks of random beats, case fragments and random
        ``tms`` and ``tdi``, with a BIST request in half the seeds, then both
@@ -248,7 +254,10 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
        after the release and 1,000 clocks later. Then a new request,
        ``rst_n`` 5,000 clocks into the run, and a run that restarts from the
        release. Then a reset by ``tms``, which drops the request and keeps
-       the status, and the case played and compared
+       the status, and the case played and compared. Then the case again,
+       with a request whose update falls while the host takes the results
+       of row 8 (see `Resets and crossings`_), and the ``rst_n`` sweep of
+       the request transfer
    * - ``+test=mbist_fault +sram_fault=...``
      - one run with a stuck bit: the load time and exactly that macro's pass
        flag at 0, kept after the request falls. Then a second run with no
@@ -264,7 +273,8 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
        must show the status that `BIST timing`_ gives for the time of the
        pulse
 
-The list for ``design.json`` is the following twelve entries. The fault in
+The list for ``design.json`` is the following twelve entries, the most that
+sign-off takes, so new checks are added to the run they belong to. The fault in
 ``mbist_fault`` is found only by the last read of March C-, so the run also
 shows that the controller waits for the last compare.
 
@@ -283,8 +293,8 @@ shows that the controller waits for the last compare.
    +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
    +test=bist_crossing +sram_fault=u_field.u_macro
 
-Together they simulate about 1,050,000 pixel clocks, of which ``edge_480``,
-``edge_472``, ``jtag`` and ``bist_crossing`` take 740,000.
+Together they simulate about 1,330,000 pixel clocks, of which ``reset_tap``,
+``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 925,000.
 
 BIST timing
 -----------
@@ -308,6 +318,113 @@ already at 0, so the status shows done with every pass flag 0. A later reset
 leaves the full result. With the phases above, offsets of 0 and below hide
 done, offsets 1 to 8 give done without a pass, and offsets of 9 and above
 give the result of the run.
+
+Resets and crossings
+--------------------
+
+Each reset is checked alone and with the other, at the minimum lengths of
+:doc:`spec` (``rst_n`` 3 ``pix_clk`` periods, ``trst_n`` 2 ``tck`` periods),
+with traffic on the port that it does not reset, and in each clock of the
+transfers between the two clock domains. The first cycle with a defined
+outcome after ``rst_n`` is ``a + L + 2`` (see `Timing at the pins`_), and
+after ``trst_n`` the third rising edge of ``tck``. Accesses before these are
+not made, because the specification leaves their outcome open.
+
+A request is updated at the rising edge of ``tck`` 2 ns after pixel edge
+``U``. The pixel domain samples it at edges ``U + 1`` and ``U + 2`` and the
+run starts at ``U + 3``. Done rises at edge ``D`` and is sampled by ``tck``
+one pixel clock later, then again 4 clocks later, and the status is loaded 9
+clocks after ``D``. An offset ``n`` below means a reset that falls at the
+falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - requirement
+     - run
+     - what the run checks
+   * - ``rst_n`` alone in traffic
+     - ``reset_pixel``, ``mbist``
+     - ``rst_n`` in row 10 of a frame while results stream, every byte before
+       and after it. In ``mbist``, ``rst_n`` in a BIST run and after it with
+       the sensor bus busy, with the run restarted and the status kept
+   * - ``trst_n`` alone in traffic
+     - ``reset_tap``
+     - ``trst_n`` in an IDCODE shift while the case streams, with every byte
+       compared, and ``trst_n`` 3,000 clocks into a BIST run
+   * - first access after ``rst_n``
+     - ``reset_pixel``
+     - a frame and, after a second reset, the first line of ``config``, each
+       with its SAV at ``a + L + 2``, which must get its output SAV and its
+       results
+   * - first access after ``trst_n``
+     - ``reset_tap``, ``reset_both``, ``jtag``, ``mbist``
+     - IDCODE read from the first edge allowed after every ``trst_n``
+   * - ``rst_n`` at its minimum alone
+     - ``reset_pixel``, ``mbist``, ``bist_crossing``
+     - every ``rst_n`` after power-on is exactly 3 clocks long, but the one
+       that spans test mode in ``jtag``. After ``extremes`` has written every
+       register, the first frame of ``config`` must match the
+       model on the reset values
+   * - ``trst_n`` at its minimum alone
+     - ``reset_tap``
+     - every ``trst_n`` after power-on is 2 periods long, but the one that
+       spans test mode in ``jtag``. After a loaded
+       status (offset 9 of the status sweep) the status reads 0 and
+       ``MBIST_CTRL`` captures 0
+   * - both at their minimum
+     - ``reset_both +seed=1``
+     - both resets from one falling edge, the case compared after ``rst_n``,
+       IDCODE and a status of 0 after ``trst_n``
+   * - random start state
+     - ``reset_both +seed=1``
+     - 7,305 clocks of random beats, case fragments and random ``tms`` and
+       ``tdi`` before the resets. On both netlists sign-off also starts
+       every run from three random states and from all ones
+   * - ``rst_n`` in the request transfer
+     - ``mbist``
+     - offsets -3 to 3, so that the pulse covers and releases in each clock
+       from the update to the start of the run. Each run must load all 14
+       pass flags in the window of `BIST timing`_, counted from the later of
+       ``U`` and 2 clocks after the release
+   * - ``trst_n`` in the request transfer
+     - ``reset_tap``
+     - offsets -1 (before the update) to 5. IDCODE at the first edge
+       allowed, ``MBIST_CTRL`` captures 0 and the status is 0. The next run,
+       which stands in the status sweep below, must show no done 300 clocks
+       before its own ``D``, which fails a run that the cut left going
+   * - ``rst_n`` in the status transfer
+     - ``bist_crossing``
+     - offsets -4 to 12, see `BIST timing`_
+   * - ``trst_n`` in the status transfer
+     - ``reset_tap``
+     - offsets -1, 0, 1, 4, 5, 8 and 9: before done, before each of the
+       three ``tck`` edges that sample done and load the status, and after
+       the load. Status 0 and ``MBIST_CTRL`` 0 after the reset, then a full
+       run that must load all 14 pass flags in time
+   * - ``pix_out_clk``
+     - every run
+     - not a crossing: ``pix_out_clk`` is ``pix_clk`` forwarded in function
+       mode. The ``pix_out_clk`` and ``no_output_in_reset`` checks hold in
+       every run, and ``jtag`` checks it against ``tck`` in test mode
+
+The request sweep of ``mbist`` and the ``trst_n`` sweeps of ``reset_tap``
+take 75,000 and 150,000 pixel clocks, because each cut is followed by a BIST
+run of 10,247 clocks.
+
+On a copy of the RTL whose TAP keeps the status register through ``trst_n``,
+``reset_tap`` fails at offset 9 of the status sweep, while ``jtag`` and
+``reset_both`` still pass. No earlier run read the status after a
+``trst_n`` that followed a load.
+
+With these runs in place, all twelve passed in sign-off's bench check on the
+RTL (24.5 s of simulation in all, 3 s at most for one run), and all 96 runs
+of its gatesim check passed on the synthesized and the final netlist, each
+run from three random starts and from all ones. On the final netlist
+``reset_tap`` took 84 s, ``mbist`` 54 s and ``reset_pixel`` 30 s. Coverage
+and mutants were not run again, and neither was ``make bench`` in the
+project's own simulator.
 
 Checks
 ------
@@ -413,6 +530,21 @@ Not checked
 - No case has two frames that end within 16 lines of each other, so a
   status packet still waiting to be sent when the next frame ends is not
   checked.
+- On the RTL every run starts from the simulator's zeros, since the bench
+  cannot reach inside ``dut``. A random start is made only by the traffic
+  of ``reset_both`` and, on the netlists, by sign-off's starts.
+- Every reset changes at a falling edge of ``pix_in_clk`` or ``tck``, at
+  least 2 ns from a rising edge of either clock, so a release close to an
+  edge, where a synchronizer may take one clock more, is not simulated.
+- A request that falls while a frame streams in is not checked. Every
+  request in the bench falls with the sensor bus idle, and the receiver's
+  wait for the next frame start is seen only from an idle bus.
+- A reset by ``tms`` during a BIST run is not checked. ``mbist`` makes it
+  only after the run has loaded the status.
+- In the ``trst_n`` sweeps of ``reset_tap`` the run that follows a cut of
+  the request transfer is itself cut in its status transfer, so it shows
+  only that no done comes early. The full run after it shows that the
+  controller came back from both cuts.
 
 Checks on the netlist and layout
 --------------------------------

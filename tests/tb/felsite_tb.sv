@@ -17,6 +17,10 @@ module felsite_tb;
   localparam int STATUS_LOAD_EDGES = 9;
   localparam int BIST_LATE_MARGIN = 8;
 
+  // trst_n offsets from the edge at which done rises: before it, before each of
+  // the three tck edges that sample done and load the status, and after the load
+  localparam int TAP_DONE_OFFSETS [7] = '{-1, 0, 1, 4, 5, 8, 9};
+
   localparam int LATENCY_LIMIT = 64;
   localparam real CLOCKS_PER_PIXEL_LIMIT = 4.0;
 
@@ -566,8 +570,8 @@ module felsite_tb;
   endfunction
 
   // stimulus playback
-  // stimulus cycle 0 is the first rising edge of pix_in_clk with rst_n high
-  task automatic play_case(input bit release_reset);
+  // stimulus cycle first_cycle is the first rising edge of pix_in_clk with rst_n high
+  task automatic play_case(input bit release_reset, input int first_cycle = 0);
     int base;
     int first;
     int after_first;
@@ -575,14 +579,14 @@ module felsite_tb;
     streaming = 1'b1;
     allow(longint'(stimulus_count) + 4 * line_period + 4096);
     @(negedge pix_in_clk);
-    base = edge_count + 1;
+    base = edge_count + 1 - first_cycle;
     stream_base = base;
     if (release_reset) rst_n = 1'b1;
     first = received.size();
     after_first = first;
-    open_segment(base);
-    for (int k = 0; k < stimulus_count; k++) begin
-      if (k != 0) @(negedge pix_in_clk);
+    open_segment(base + first_cycle);
+    for (int k = first_cycle; k < stimulus_count; k++) begin
+      if (k != first_cycle) @(negedge pix_in_clk);
       if (k == reset_cycle) begin
         rst_n = 1'b0;
         close_segment(1'b1);
@@ -753,6 +757,15 @@ module felsite_tb;
     trst_n = 1'b1;
   endtask
 
+  // trst_n for two tck periods from the next falling edge of pix_in_clk
+  task automatic pulse_trst_now();
+    @(negedge pix_in_clk);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(2.0 * tck_period);
+    trst_n = 1'b1;
+  endtask
+
   task automatic set_request(input logic value, output int request_edge);
     logic [63:0] unused;
     scan_ir(IR_MBIST_CTRL);
@@ -867,6 +880,31 @@ module felsite_tb;
     if (test_name == "reset_pixel" && reset_cycle < 0) fail($sformatf("case %s has no reset", case_name));
     clock_check_on = 1'b1;
     play_case(1'b1);
+    if (test_name == "reset_pixel") reset_after_writes();
+  endtask
+
+  // rst_n at its minimum length after extremes has written every register, then
+  // config, whose first frame runs on the reset values, from two cycles before its
+  // first beat, so that its first SAV comes at the first cycle that must be accepted
+  task automatic reset_after_writes();
+    int lead;
+    case_name = "extremes";
+    load_case(case_name);
+    if (finished) return;
+    play_case(1'b0);
+    case_name = "config";
+    load_case(case_name);
+    if (finished) return;
+    lead = 0;
+    while (lead < stimulus_count && !stimulus_mem[lead][16]) lead++;
+    if (lead < 2) begin
+      fail("case config starts less than two cycles before its first beat");
+      return;
+    end
+    @(negedge pix_in_clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge pix_in_clk);
+    play_case(1'b1, lead - 2);
   endtask
 
   task automatic test_jtag();
@@ -967,6 +1005,134 @@ module felsite_tb;
     if (idle_edge > latest)
       fail($sformatf("%s: done still 0 at %0d clocks after the request, later than %0d", what, idle_edge - request_edge,
                      latest - request_edge));
+  endtask
+
+  // shifts a 1 into MBIST_CTRL and pulses one reset at its minimum length from the
+  // falling edge of pix_in_clk after pixel edge update + offset
+  task automatic request_cut(input bit tap, input int offset, output int request_edge, output int release_edge);
+    logic [63:0] unused;
+    int update;
+    scan_ir(IR_MBIST_CTRL);
+    // the update is the sixth tck edge of the scan, 24 pixel edges on
+    update = edge_count + 24;
+    release_edge = -1;
+    fork
+      scan_dr(1, 64'h1, unused);
+      begin
+        wait (edge_count >= update + offset);
+        @(negedge pix_in_clk);
+        if (tap) begin
+          trst_n = 1'b0;
+          #(2.0 * tck_period);
+          trst_n = 1'b1;
+        end else begin
+          rst_n = 1'b0;
+          repeat (3) @(negedge pix_in_clk);
+          rst_n = 1'b1;
+        end
+        release_edge = edge_count + 1;
+      end
+    join
+    request_edge = update_edge;
+    if (request_edge != update) fail($sformatf("request updated at edge %0d, the bench planned %0d", request_edge, update));
+  endtask
+
+  // rst_n in each pixel clock of the request transfer
+  task automatic sweep_request_reset(input logic [14:0] good);
+    logic [14:0] status;
+    int request_edge;
+    int release_edge;
+    int start_edge;
+    int idle_edge;
+    int done_edge;
+    int unused;
+    for (int offset = -3; offset <= 3; offset++) begin
+      allow(BIST_DONE_EDGE + 2000);
+      request_cut(1'b0, offset, request_edge, release_edge);
+      // the run starts from the later of the request and the release
+      start_edge = release_edge + 2 > request_edge ? release_edge + 2 : request_edge;
+      scan_ir(IR_MBIST_STATUS);
+      poll_done(start_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+      check_bist_time(start_edge, idle_edge, done_edge, $sformatf("rst_n %0d clocks after the request", offset));
+      read_status(status);
+      if (status !== good)
+        fail($sformatf("rst_n %0d clocks after the request: status %s, expected %s", offset, status_text(status), status_text(good)));
+      set_request(1'b0, unused);
+    end
+  endtask
+
+  // the request rises while the host takes the results of the case, the sensor
+  // bus runs on through the run, and the request falls before done
+  task automatic request_in_frame();
+    logic [14:0] status;
+    int base;
+    int first;
+    int sent;
+    int needed;
+    int results;
+    int middle;
+    int request_edge;
+    int unused;
+    if (pixels_count < 64) begin
+      fail($sformatf("case %s has too few results to cut a line", case_name));
+      return;
+    end
+    allow(2 * longint'(stimulus_count) + 8 * line_period + 8192);
+    streaming = 1'b1;
+    @(negedge pix_in_clk);
+    base = edge_count + 1;
+    stream_base = base;
+    first = received.size();
+    open_segment(base);
+    // half way through the results of the row that holds the middle pixel, for any latency within the limit
+    middle = pixels_mem[pixels_count / 2 + 32] + 16 * line_period + LATENCY_LIMIT / 2;
+    fork
+      for (int k = 0; k < stimulus_count; k++) begin
+        if (k != 0) @(negedge pix_in_clk);
+        drive_beat(stimulus_mem[k][16], stimulus_mem[k][15:0]);
+      end
+      begin
+        wait (edge_count >= base + middle - 64);
+        set_request(1'b1, request_edge);
+        close_segment(1'b1);
+        stream_mode = 2;
+        // bytes launched before the edge at which the run starts may still be taken
+        wait (edge_count >= request_edge + 3);
+        stream_mode = 0;
+      end
+    join
+    @(negedge pix_in_clk);
+    drive_beat(1'b0, 16'h0000);
+
+    // what was sent is the start of the case, up to the last result due before the request
+    sent = received.size() - first;
+    needed = 0;
+    results = 0;
+    for (int i = 0; i < expected_count && results < pixels_count; i++)
+      if (expected_mem[i][11:8] == 4'd2) begin
+        if (base + int'(pixels_mem[results]) + 16 * line_period + LATENCY_LIMIT < request_edge) needed = i + 1;
+        results++;
+      end
+    if (sent < needed || sent > expected_count)
+      fail($sformatf("request in a frame: %0d bytes sent, at least %0d and at most %0d expected", sent, needed, expected_count));
+    for (int i = 0; i < sent && i < expected_count; i++)
+      if (expected_mem[i][11:8] != 4'd3 && received[first + i].value !== expected_mem[i][7:0]) begin
+        fail($sformatf("request in a frame: byte %0d at cycle %0d is %02h, expected %02h", i,
+                       received[first + i].cycle - base, received[first + i].value, expected_mem[i][7:0]));
+        break;
+      end
+    if (sent == 0 || received[received.size() - 1].cycle < request_edge)
+      fail("request in a frame: the host took no byte in the clock of the update, so no line was cut");
+    else
+      note($sformatf("request in a frame at cycle %0d: %0d bytes sent, %0d required, the last %0d clocks after the update",
+                     request_edge - base, sent, needed, received[received.size() - 1].cycle - request_edge));
+
+    if (edge_count >= request_edge + BIST_DONE_EDGE - 200) fail("the case outlasted the run, so the request falls too late");
+    set_request(1'b0, unused);
+    read_status(status);
+    if (status !== 15'h0) fail($sformatf("status after a run cut by its request reads %s", status_text(status)));
+    repeat (16) @(negedge pix_in_clk);
+    play_case(1'b0);
   endtask
 
   task automatic test_mbist(input bit faulty);
@@ -1075,6 +1241,9 @@ module felsite_tb;
     if (status !== good) fail($sformatf("status after a reset by tms reads %s", status_text(status)));
     repeat (16) @(negedge pix_in_clk);
     play_case(1'b0);
+
+    request_in_frame();
+    sweep_request_reset(good);
   endtask
 
   task automatic test_bist_crossing();
@@ -1176,6 +1345,47 @@ module felsite_tb;
     set_request(1'b0, unused);
   endtask
 
+  // trst_n in each pixel clock of the request transfer and in each tck period of
+  // the status transfer, each pair followed by a full run
+  task automatic sweep_tap_reset();
+    logic [14:0] status;
+    int request_edge;
+    int idle_edge;
+    int done_edge;
+    int unused;
+    string what;
+    for (int i = 0; i < 7; i++) begin
+      allow(3 * BIST_DONE_EDGE + 6000);
+      what = $sformatf("trst_n %0d clocks after the request", i - 1);
+      request_cut(1'b1, i - 1, request_edge, unused);
+      first_access_idcode(what);
+      check_request(1'b0, {"after ", what});
+      read_status(status);
+      if (status !== 15'h0) fail($sformatf("status after %s reads %s", what, status_text(status)));
+
+      // a run left going by the cut would load its result before this read
+      set_request(1'b1, request_edge);
+      wait (edge_count >= request_edge + BIST_DONE_EDGE - 300);
+      read_status(status);
+      if (status !== 15'h0) fail($sformatf("status 300 clocks before done reads %s", status_text(status)));
+      what = $sformatf("trst_n %0d clocks after done", TAP_DONE_OFFSETS[i]);
+      wait (edge_count >= request_edge + BIST_DONE_EDGE + TAP_DONE_OFFSETS[i]);
+      pulse_trst_now();
+      first_access_idcode(what);
+      check_request(1'b0, {"after ", what});
+      read_status(status);
+      if (status !== 15'h0) fail($sformatf("status after %s reads %s", what, status_text(status)));
+
+      set_request(1'b1, request_edge);
+      scan_ir(IR_MBIST_STATUS);
+      poll_done(request_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+      check_bist_time(request_edge, idle_edge, done_edge, {"run after ", what});
+      read_status(status);
+      if (status !== 15'h7FFF) fail($sformatf("run after %s gives %s", what, status_text(status)));
+      set_request(1'b0, unused);
+    end
+  endtask
+
   task automatic test_reset_tap();
     logic [63:0] out;
     logic [14:0] status;
@@ -1222,6 +1432,7 @@ module felsite_tb;
     wait (edge_count >= request_edge + BIST_DONE_EDGE + 200);
     read_status(status);
     if (status !== 15'h0) fail($sformatf("the run went on after trst_n: status %s", status_text(status)));
+    sweep_tap_reset();
     play_case(1'b0);
   endtask
 
