@@ -46,8 +46,9 @@ board. Every other output is specified and constrained with 10 pF.
 
 The host samples the host bus at the rising edge of ``pix_out_clk``. The
 forwarded clock and the data leave through the same kind of pad, so the
-board sees the data lag the clock by the on-chip difference only; the
-closing of this budget after the clock tree is open work (see the README).
+board sees the data lag the clock by the on-chip difference only. Sign-off
+closes this budget with 0.28 ns of setup at the slow corner, the chip's
+worst setup path, and 0.21 ns of hold at the fast corner (run f5).
 
 Start-up
 --------
@@ -75,6 +76,129 @@ IDCODE
 
 The IDCODE is 32'h1F351001: version 1, part number 0xF351. Its manufacturer
 field is 0 and must be set to the owner's JEDEC code before tape-out.
+
+Power
+-----
+
+The core takes 22.5 mW at the workload (sign-off's 52.5 mW less 30.0 mW in
+the pads) over 12 supply pads, two VDD and two VSS on each of the west,
+north and east edges. The figures below are from run f5 (commit fb50008)
+and are computed again by ``make power-density`` on every whole run. The
+drop is static, with ideal supplies at the pads' core-side pins. The pads,
+bond wires and package are not part of it.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Supply and case
+     - Worst drop
+     - At 1.25 times
+     - Where
+     - Sign-off
+   * - VDD, workload
+     - 2.37 mV (0.20%)
+     - 2.96 mV (0.25%)
+     - filler row at (1152, 1758) um, centre of the spine
+     - 0.20% (``ir``, 2.37 mV)
+   * - VSS, workload
+     - 1.75 mV (0.15%)
+     - 2.19 mV (0.18%)
+     - (1802, 1958) um, middle channel
+     - as above, worst of both nets
+   * - VDD, BIST (estimate)
+     - 7.75 mV (0.65%)
+     - 9.68 mV (0.81%)
+     - (2675, 2037) um, east column, beside banks 7 and 8
+     - not judged by sign-off
+   * - VSS, BIST (estimate)
+     - 7.30 mV (0.61%)
+     - 9.13 mV (0.76%)
+     - (2846, 1973) um, east column
+     - not judged by sign-off
+
+The limits are 1.6% at the workload and 2% at 1.25 times the power. The
+workload figures are sign-off's own ``ir`` analysis of the activity of
+``test=workload``. The BIST figures are estimates: the router's grid
+analysis of a gate-level simulation of ``test=mbist`` on the final netlist
+(115.6 mW in the core, 104 mW of it in the SRAMs from their typical
+Liberty), since sign-off analyses the workload only.
+
+The current density is judged on every shape of the grid, read from the
+final database: the followpin rails and the cells' supply pins on Metal1,
+the via stacks from the rails to the straps, the straps, the SRAM straps and
+their vias, the core ring, and the pad straps, vias and pins. Each figure is
+the worst at 1.25 times the power, as a share of the technology LEF's DC
+limit, with the share of the 70% bar in parentheses, and names the shape
+that sets it at the workload.
+
+.. list-table:: Current density at 1.25 times the power
+   :header-rows: 1
+
+   * - Layer
+     - VDD, workload
+     - VSS, workload
+     - VDD, BIST (estimate)
+     - VSS, BIST (estimate)
+   * - Metal1
+     - 17.8% (25.4%), cell pin
+     - 17.2% (24.5%), cell pin
+     - 6.7% (9.6%)
+     - 9.3% (13.3%)
+   * - Metal2
+     - 0.4% (0.6%)
+     - 0.3% (0.5%)
+     - 0.3% (0.4%)
+     - 0.3% (0.5%)
+   * - Metal3
+     - 0.2% (0.3%)
+     - 0.5% (0.7%)
+     - 0.0% (0.1%)
+     - 2.4% (3.4%)
+   * - Metal4
+     - 1.5% (2.1%), SRAM pin *
+     - 1.5% (2.1%), SRAM pin *
+     - 4.3% (6.1%)
+     - 3.6% (5.1%)
+   * - Metal5
+     - 2.4% (3.5%), SRAM strap *
+     - 2.3% (3.3%), SRAM strap *
+     - 15.1% (21.6%)
+     - 10.7% (15.3%)
+   * - TopMetal1
+     - 2.8% (4.0%), ring
+     - 2.2% (3.1%), ring
+     - 16.1% (23.0%)
+     - 11.7% (16.7%)
+   * - TopMetal2
+     - 1.0% (1.4%), ring
+     - 1.6% (2.2%), ring
+     - 5.5% (7.8%)
+     - 9.1% (13.0%)
+   * - Via1 to Via4
+     - 32.7% (46.8%), rail via stack
+     - 37.1% (53.0%), rail via stack
+     - 38.3% (54.8%)
+     - 47.0% (67.2%)
+   * - TopVia1
+     - 9.4% (13.4%), SRAM strap via *
+     - 7.4% (10.6%), SRAM strap via *
+     - 40.4% (57.8%)
+     - 30.0% (42.8%)
+   * - TopVia2
+     - 3.3% (4.6%), pad via
+     - 0.9% (1.3%), ring via
+     - 17.0% (24.3%)
+     - 4.9% (7.0%)
+   * - pad connections
+     - 3.3% (4.6%), TopVia2 of a north VDD pad
+     - 1.7% (2.4%), TopMetal1 pin of a west VSS pad
+     - 17.0% (24.3%)
+     - 4.0% (5.7%)
+
+Figures marked * rest on the SRAM abstracts, whose supply pins stand for
+the macros' own grid, and are estimates like the whole BIST case. Every
+figure is under the 70% bar. The worst, the VSS via stacks from the rails
+to the straps, takes 53% of it at the workload and 67% in BIST.
 
 Views
 -----
