@@ -127,8 +127,9 @@ early: $(PNR_DIR)/3_3_detail_place.def
 check-floorplan: $(PNR_DIR)/3_3_detail_place.def
 	python3 scripts/check_floorplan.py --def $<
 
-# placement density and estimated congestion of the whole core, for doc/images
-pictures: $(PNR_DIR)/4_2_repair.def
+# the routed chip, and the placement density and estimated congestion of the whole core, for doc/images
+pictures: $(PNR_DIR)/4_2_repair.def $(PNR_DIR)/6_final.def
+	convert $(PNR_DIR)/6_final.png -resize 900x900 -colors 128 PNG8:doc/images/routed.png
 	DEF=$< IMAGES=doc/images QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pictures.tcl \
 	  > $(PNR_DIR)/pictures.log 2>&1 || { tail -n 30 $(PNR_DIR)/pictures.log; exit 1; }
 	for image in doc/images/placement_density.png doc/images/congestion.png; do convert $$image -colors 128 PNG8:$$image; done
