@@ -45,7 +45,7 @@ define stamp
 	@test -n "$(TOP)" || { echo "$(DESIGN) names no design"; exit 1; }
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(PDK_ROOT) $(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; \
-	elif [ -n "$(JUDGED)" ]; then rm $@.new; echo "$(@F): inputs changed since the build that sign-off judged"; exit 1; \
+	elif [ -n "$(JUDGED)" ] && [ -f $@ ]; then rm $@.new; echo "$(@F): inputs changed since the build that sign-off judged"; exit 1; \
 	else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

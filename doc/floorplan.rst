@@ -203,7 +203,7 @@ the column buses of the line buffer. The request stage of each column
 write data from the spine, forwards them to the next channel and returns
 the 64-bit read data, and the placer puts both columns' first stages along
 this row, between the spine and the pins of banks 2, 3, 7 and 8. In the
-routed database of run f5 the nets in this band carry 165 mm of horizontal
+routed database of runs f5 and f6 the nets in this band carry 165 mm of horizontal
 wire over the spine, against 20 mm in the south channel (banks 0 and 1) and
 24 mm in the north channel (banks 4, 5, 9 and 10). The band passes global
 and detailed routing without overflow or violations, and its paths are
@@ -216,7 +216,7 @@ height is set by the utilization (see Core), not by the columns, so the
 east column ends 457 um higher than the west. Its foot bank (6) faces south
 into the space below it, which runs from the top of the formatter's fence
 (y = 784 um) to the bank at y = 1251 um. That space is kept open for bank 6's
-pins, so in run f5 it holds only 505 cells, 273 of them the line buffer's
+pins, so in runs f5 and f6 it holds only 505 cells, 273 of them the line buffer's
 cells at bank 6 and 223 buffers. The logic clusters along the spine, near
 its macros, and the fences hold the receiver and formatter at their pads,
 so nothing else is drawn there. The same holds for the two fences, which

@@ -48,7 +48,7 @@ The host samples the host bus at the rising edge of ``pix_out_clk``. The
 forwarded clock and the data leave through the same kind of pad, so the
 board sees the data lag the clock by the on-chip difference only. Sign-off
 closes this budget with 0.28 ns of setup at the slow corner, the chip's
-worst setup path, and 0.21 ns of hold at the fast corner (run f5).
+worst setup path, and 0.21 ns of hold at the fast corner (runs f5 and f6).
 
 Start-up
 --------
@@ -82,8 +82,9 @@ Power
 
 The core takes 22.5 mW at the workload (sign-off's 52.5 mW less 30.0 mW in
 the pads) over 12 supply pads, two VDD and two VSS on each of the west,
-north and east edges. The figures below are from run f5 (commit fb50008)
-and are computed again by ``make power-density`` on every whole run. The
+north and east edges. The figures below are from run f6 (commit 98426a5),
+whose layout and figures equal those of f5, and are computed again by
+``make power-density`` on every whole run. The
 drop is static, with ideal supplies at the pads' core-side pins. The pads,
 bond wires and package are not part of it.
 
@@ -335,12 +336,11 @@ Sign-off, which adds the clock uncertainty and credits the common clock
 path, gave 0.28 ns of host bus setup at the slow corner and 0.21 ns of host
 bus hold at the fast one.
 
-The views in these tables were made by ``make views check-views THREADS=3``
-in a build folder of their own, a copy of the finished build whose final
-DEF has the SHA-256 sum ``1edf45bad359...`` listed in its
-``final/manifest.sha256``. The stamps of a copied build name the folder it
-was first built in, so make's ``-o`` held the final DEF, netlist and GDS as
-they were. All 11 checks passed. With the pin ``tdo``
+The views were made by ``make views check-views`` from the build of run f6
+(commit 98426a5), after its sign-off run, with ``JUDGED`` set so that no
+step of the layout could run again. Their margins equal those of the table,
+which came from an earlier copy of the same layout (the same final DEF,
+SHA-256 ``1edf45bad359...``). All 11 checks passed. With the pin ``tdo``
 removed from a copy of the LEF, the LEF check failed (``pins missing
 ['tdo']``) and the command exited 1.
 

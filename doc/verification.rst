@@ -418,13 +418,14 @@ On a copy of the RTL whose TAP keeps the status register through ``trst_n``,
 ``reset_both`` still pass. No earlier run read the status after a
 ``trst_n`` that followed a load.
 
-With these runs in place, all twelve passed in sign-off's bench check on the
-RTL (24.5 s of simulation in all, 3 s at most for one run), and all 96 runs
-of its gatesim check passed on the synthesized and the final netlist, each
-run from three random starts and from all ones. On the final netlist
-``reset_tap`` took 84 s, ``mbist`` 54 s and ``reset_pixel`` 30 s. Coverage
-and mutants were not run again, and neither was ``make bench`` in the
-project's own simulator.
+With these runs in place, all twelve pass in sign-off's bench check on the
+RTL, and all 96 runs of its gatesim check (each run from three random
+starts and from all ones) pass on the synthesized and the final netlist, in
+the whole run f6 (``bench`` 16 of 16 items, ``gatesim`` 24 of 24), with
+coverage and mutants over the same runs. On the final netlist
+``reset_tap`` took 84 s, ``mbist`` 54 s and ``reset_pixel`` 30 s in an
+earlier gatesim run of these benches. ``make bench`` in the project's own
+simulator was not run again.
 
 Checks
 ------
