@@ -145,3 +145,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 655,220 cells
+   * - :doc:`f6 <f6_release_candidate>`
+     - 98426a5
+     - whole sign-off run of the release commit, SIGNOFF PASS
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 655,220 cells
