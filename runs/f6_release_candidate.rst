@@ -39,5 +39,5 @@ final netlist.
 After the run, ``make views check-views JUDGED=1`` wrote the hand-off views
 from this build (11 of 11 checks), and ``make pictures`` drew
 ``doc/images``. A run of the same commit in a separate clone, started first
-and stopped late, reached ``SIGNOFF PASS`` with ``lock`` not applicable,
-because a clone has no lock beside it. It is not counted.
+and meant to be stopped, ran on beside it to ``SIGNOFF PASS`` with ``lock``
+not applicable, because a clone has no lock beside it. It is not counted.
