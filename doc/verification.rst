@@ -588,15 +588,24 @@ gate-level activity and sources on the supply pads' core-side TopMetal1
 rails; without a clock tree, the switching power of every net with more
 than 1000 sinks is spread over its sinks. Once ``6_final.def`` exists, the
 workload case uses sign-off's ``ir/VDD.current.csv``, ``VSS.current.csv``
-and ``power_mw`` instead (that reading is not yet tried on sign-off's
-files). The pads' own power is left out in both cases.
+and ``power_mw`` instead. The pads' own power is left out in both cases.
+Every segment is placed on a shape of the grid read from the final
+database (rails, cell pins, via stacks, straps, ring and pad connections),
+and a segment on no shape fails the check.
+
+In the whole run f6 (commit 98426a5) all three passed on the final netlist
+and layout: the scan shift through all eight chains (653, 652, 653, 652,
+693, 692, 692 and 692 flops), the four-state reset check with no control
+output unknown, and the current density with every segment judged (worst
+53.0% of the 70% bar at the workload, 67.2% in the BIST estimate).
 
 Each script was seen to fail on a bad input: ``scan-shift`` on a chain list
 with one flop removed and on a netlist with one scan enable tied to 0;
 ``reset-xcheck`` on a netlist with the reset of the formatter's mode
 register tied off (pix_out_valid unknown in 65 of 9026 samples);
 ``power-density`` on LEF limits cut to a tenth, a garbled line, a missing
-file and a layer with no limit. ``scripts/check_floorplan.py`` failed on a
+file, a layer with no limit, and a shape list without the Metal1 rails
+(166,590 VDD segments on no shape). ``scripts/check_floorplan.py`` failed on a
 turned bank, another utilization, a removed pad filler and a chain ending
 on a synchronizer's first stage; ``constraints/check_constraints.tcl`` on a
 constraint that matches nothing and on an untimed endpoint; the
