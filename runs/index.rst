@@ -154,3 +154,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 655,220 cells
+   * - :doc:`f7 <f7_release>`
+     - 254f9cd (98426a5 and the tools notes)
+     - release check on f6's build, SIGNOFF PASS
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 655,220 cells

@@ -11,45 +11,52 @@ depth. Results leave on an 8-bit bus of the same format at one pixel every four
 clocks of the 100 MHz pixel clock. The chip is one flat level, `felsite_chip`,
 with its 67-pad ring, 14 SRAM macros and about 25,000 logic cells.
 
-<img src="doc/images/routed.png" width="420" alt="routed chip">
+<img src="doc/images/routed.png" width="420" alt="routed chip"> <img src="doc/images/congestion.png" width="380" alt="estimated routing congestion of the core">
 
-The picture is the routed chip after the ECO stage (run f3):
-eleven line-buffer banks in face-to-face pairs along the west and east core
-edges, the statistics and field macros at the north of the spine, the logic in
-the spine, the pad ring with its bond pads.
+The left picture is the routed chip of run f6: eleven line-buffer banks in
+face-to-face pairs along the west and east core edges, the statistics and
+field macros at the north of the spine, the logic in the spine, the pad ring
+with its bond pads. The right one is the estimated routing congestion of the
+same placement; its horizontal band across the middle channels and the open
+space under the east column are explained in
+[doc/floorplan.rst](doc/floorplan.rst), beside a placement density picture.
 
 ## Status
 
-The design is routed, filled and sealed, and **not signed off**. The RTL is
-frozen at commit 735aa55. The first whole sign-off run (`make signoff`, run f2,
-commit fa73f46) passed 26 checks and failed drc, slack, electrical and record.
-The ECO stage and the fill fix that followed were judged by run f3 (commit
-fa3a3f2, sign-off's logic, timing, layout and decks groups): every check
-passed but electrical, which is open on one listed item, the tdo pad's own
-load. The function group was not repeated after the ECO, and `record` waits
-for the next whole run. The misses stand in `signoff/pending`.
+**Release 1.0 is commit 98426a5, and it is signed off.** Its whole
+`make signoff THREADS=8` from an empty build (run f6) gave
+`SIGNOFF PASS felsite_chip: 29 passed`, with the scan shift, four-state
+reset, current-density, floorplan and pad-table checks passing, and
+`signoff run signoff/felsite_chip.toml --release` on the same build (run f7)
+passed. Later commits change only documents, run records, pictures and the
+Makefile's own-check guard. `signoff/pending` is empty. The RTL is frozen at
+commit 735aa55.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| pixel clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.3 ns uncertainty, extracted | 10 ns | +0.146 ns worst slack over every mode and corner | f3 |
-| hold at both corners, extracted | 0.05 ns uncertainty | +0.032 ns worst slack | f3 |
-| timing in every mode (func, shift, bist) | met | 60 of 60 slack items, 21 of 21 clock items | f3 |
-| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f2 |
-| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f2 |
-| logic cells | about 31,000, ceiling 62,000 | 25,386 at 18 CORDIC iterations (24,931 at 16) | s1, s2, f3 |
-| macro area | 3,182,000 um2 | 3,182,960 um2 | floorplan |
-| core utilization at the start | 52% | 52.1% with the frozen RTL | floorplan |
-| static IR drop at the workload's power (53.6 mW with pads) | 1.6% (2% at 1.25 times) | 0.16% on VDD and VSS | f3, sign-off's ir |
-| static IR drop at 1.25 times the BIST power (117 mW core) | 2% | 0.75% (grid estimate on the routed chip) | own `power-density` |
-| current density at 1.25 times, every strap, via and pad connection | 70% of the DC limit | workload, sign-off's currents: 55.6% of the 70% on the segments judged, 18,062 Metal1 segments unjudged (open); BIST estimate: 66.8% | own `power-density` |
-| DRC, LVS | clean | DRC 3 of 3, LVS 27 of 27 | f3 |
-| antennas, routing | clean | pass | f3 |
-| electrical | clean | the tdo pad's 10.17 pF against the 10 pF end of its tables (open) | f3 |
-| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches; 30 of 30 and 20 of 20 mutants; 24 of 24 gate runs | f2 |
-| scan shift, reset four-state check | pass | 8 of 8 chains, no unknown control output | own checks on `build/pnr/6_final.v` |
+| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f6, 98426a5 |
+| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f6, 98426a5 |
+| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f6, 98426a5 |
+| tdo board load | 9 pF | within the pad's tables | f6, 98426a5 |
+| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f6 |
+| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f6 |
+| logic cells | about 25,400, ceiling 50,800 | 25,386 | f6, 98426a5 |
+| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f6, 98426a5 |
+| static drop at the workload (22.5 mW core, 52.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.20% (VDD), 0.25% at 1.25 times | f6 (sign-off's `ir` and own `power-density`) |
+| static drop in BIST at 1.25 times (estimate) | 2% | 0.81% (VDD) | f6, own `power-density` |
+| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | 53.0% of the 70% (VSS rail via stacks) at the workload, 67.2% in BIST (estimate) | f6, own `power-density` |
+| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f6, 98426a5 |
+| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) | f6, 98426a5 |
+| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f6, 98426a5 |
+| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f6, own checks |
+| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f6, own checks |
 
 Figures are from `signoff run signoff/felsite_chip.toml` unless the run names
-the project's own scripts; runs are recorded in [runs/](runs/index.rst).
+the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
+the worst paths of every mode and corner in
+[runs/f5_worst_paths.rst](runs/f5_worst_paths.rst) (f5 and f6 have the same
+layout). The pad order, IR and EM figures and hand-off views are in
+[doc/integration.rst](doc/integration.rst).
 
 ## RTL freeze and outline
 
@@ -88,24 +95,29 @@ command (the project's sign-off) and the four tools that
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
 | `make` | every result: the filled GDS, the database that sign-off reads and the hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | the whole sign-off run and the project's own checks (scan shift, four-state reset, current density, floorplan, pad table), which may not rebuild what sign-off judged |
+| `make check-views` | the hand-off views and their checks |
+| `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
 | `make model` | the model's self-checks and the cases the bench plays |
 
-`.ci/run` installs what the run needs and calls `make ci`. The pad order for
-the package is `flow/pad_order.csv`.
+`.ci/run` installs what the run needs and calls `make ci`. The pad table for
+the package is `flow/pad_table.csv`, generated from the final database and
+GDS. A second build can stand beside the first with `BUILD=FOLDER`; its
+stamps and manifest stay in its own folder.
 
-## Open items
+## Open items and known weaknesses
 
-- `u_pad_tdo/pad` carries 10.17 pF against the 10 pF end of its delay tables:
-  the 10 pF board load of the specification plus the tri-state pad's own pin
-  capacitance. No tri-state pad of the kit has a wider table.
-- A whole sign-off run after the ECO stage, which also writes
-  `runs/signoff.csv` for the record check.
-- The current-density check leaves 18,062 Metal1 segments of sign-off's
-  workload currents unjudged, because they lie on no shape of its grid list.
+- The BIST figures of drop and current density are estimates: they rest on a
+  gate-level simulation of `test=mbist`, the router's grid analysis and the
+  SRAMs' typical Liberty and abstracts. Sign-off analyses the workload only.
 - The status packet of a frame is replaced by the next frame's when that frame
   ends within 16 lines, which only a frame of fewer than 16 rows (one that
   breaks the raster rules) can do.
+- Not covered by any bench run: resets released close to a clock edge, a
+  BIST request that falls while a frame is streaming in, and a TAP reset by
+  `tms` in the middle of a BIST run (listed in doc/verification.rst).
+- The hand-off Liberty views carry no on-chip variation and no arcs for the
+  scan ports, and the SPEF's values are not checked (doc/integration.rst).
 - Sign-off's reading of a DEF leaves out the pad and bond-pad abstracts outside
   an early run, so the flow gives it a database written by OpenROAD instead.
