@@ -28,8 +28,8 @@ space under the east column are explained in
 `SIGNOFF PASS felsite_chip: 29 passed`, with the scan shift, four-state
 reset, current-density, floorplan and pad-table checks passing, and
 `signoff run signoff/felsite_chip.toml --release` on the same build (run f7)
-passed. Later commits change only documents, run records, pictures and the
-Makefile's own-check guard. `signoff/pending` is empty. The RTL is frozen at
+passed. Later commits change only documents, run records, pictures, the
+tools notes and the Makefile's manifest and own-check guards. `signoff/pending` is empty. The RTL is frozen at
 commit 735aa55.
 
 | target | limit | measured | run, commit |
