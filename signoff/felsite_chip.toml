@@ -1,10 +1,13 @@
-include = "signoff/felsite_chip.limits.toml"
+# the variant -bist takes its power workload from the march of memory BIST
+include = ["signoff/felsite_chip.limits.toml", "signoff/felsite_chip$variant.power.toml"]
+name = "felsite_chip$variant"
 design = "design.json"
 patience = 10
 
 # the build folder that every file below comes from; make passes its own with -D build=FOLDER
 [vars]
 build = "build"
+variant = ""
 
 [files]
 synth = "$build/synth/felsite_chip.v"
@@ -83,8 +86,6 @@ reason = "scan flops and chains are added by the layout scripts; test_mode 0 hol
 name = ["u_pad_pix_out_*/pad", "u_pad_scan_out_*/pad", "u_pad_tdo/pad"]
 reason = "the board's 10 pF load lies above the output pads' Liberty limits of 0.7 to 2.6 pF but within the range of their delay tables"
 
-[power]
-workload = "test=workload"
 
 # the extra rules are left out over 10,000 cells, as at a release
 [decks]

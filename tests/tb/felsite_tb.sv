@@ -1161,6 +1161,11 @@ module felsite_tb;
 
     // run with the sensor bus busy
     set_request(1'b1, request_edge);
+    // the march of this run is the window of the bist power figures
+    if (!faulty) begin
+      $display("FIGURE march_start_ns %0.1f", (real'(request_edge + 3) - 0.5) * pix_period);
+      $display("FIGURE march_end_ns %0.1f", (real'(request_edge + BIST_DONE_EDGE - 3) - 0.5) * pix_period);
+    end
     traffic_on = !faulty;
     fork
       if (!faulty) background_traffic(1'b0);
