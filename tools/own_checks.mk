@@ -1,6 +1,8 @@
 override OWN_DIR := $(BUILD)/own_checks
-ROUTED_DEF = $(PNR_DIR)/6_final.def
-OWN_NETLIST ?= $(if $(wildcard $(PNR_DIR)/6_final.v),$(PNR_DIR)/6_final.v,$(PLACED_NETLIST))
+# the layout that the checks judge; make signoff gives them the ECO's
+OWN_PNR ?= $(PNR_DIR)
+ROUTED_DEF = $(OWN_PNR)/6_final.def
+OWN_NETLIST ?= $(if $(wildcard $(OWN_PNR)/6_final.v),$(OWN_PNR)/6_final.v,$(PLACED_NETLIST))
 OWN_DB ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PNR_DIR)/3_3_detail_place.odb)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 POWER_DIR = $(OWN_DIR)/power
@@ -14,8 +16,8 @@ scan-shift: $(OWN_NETLIST)
 reset-xcheck: $(OWN_NETLIST)
 	python3 scripts/reset_xcheck.py $(OWN_NETLIST) --build $(OWN_DIR)/reset_xcheck --threads $(THREADS)
 
-# Gate-level activity of the workload and of the BIST window feeds the router's grid analysis. Once a routed
-# design exists, sign-off's own power and ir figures replace the workload's estimate.
+# Before a routed design exists, gate-level activity of the workload and of the BIST window feeds the router's
+# grid analysis, which estimates the currents of both cases.
 $(POWER_DIR)/activity.json: $(OWN_NETLIST) tests/tb/felsite_tb.sv scripts/power_density.py tools/sim_netlist.py
 	python3 scripts/power_density.py activity $(OWN_NETLIST) --build $(POWER_DIR) --threads $(THREADS)
 
@@ -24,18 +26,28 @@ $(POWER_DIR)/%/VSS.em.csv: $(POWER_DIR)/activity.json scripts/power_grid.tcl
 	  SDC=constraints/$(if $(filter bist,$*),bist,func).sdc \
 	  $(PNR) scripts/power_grid.tcl > $(POWER_DIR)/$*.grid.log 2>&1 || { tail -n 30 $(POWER_DIR)/$*.grid.log; exit 1; }
 
-# After a whole sign-off run of this build its own currents are read; otherwise a run of the power and ir
-# checks alone makes them.
+# Once a routed design exists, both cases read sign-off's own currents: the workload's from the whole run, or else
+# from a run of the power and ir checks alone, and BIST's from the variant -bist, whose workload is the march.
+# The grid's shapes are read from the same routed design.
 ifneq ($(wildcard $(ROUTED_DEF)),)
 WORKLOAD_CURRENTS = $(if $(wildcard $(SIGNOFF_OUT)/ir/VSS.current.csv),$(SIGNOFF_OUT)/ir/VSS.current.csv,$(OWN_DIR)/so_ir/ir/VSS.current.csv)
+BIST_CURRENTS = $(if $(wildcard $(SIGNOFF_OUT)-bist/ir/VSS.current.csv),$(SIGNOFF_OUT)-bist/ir/VSS.current.csv,$(OWN_DIR)/so_ir_bist/ir/VSS.current.csv)
+GRID_SHAPES = $(OWN_DIR)/grid/shapes.csv
 $(OWN_DIR)/so_ir/ir/VSS.current.csv: $(ROUTED_DEF)
 	$(SIGNOFF_RUN) --only power,ir --out $(OWN_DIR)/so_ir
+$(OWN_DIR)/so_ir_bist/ir/VSS.current.csv: $(ROUTED_DEF)
+	$(SIGNOFF_RUN) -D variant=-bist --only power,ir --out $(OWN_DIR)/so_ir_bist
+$(GRID_SHAPES): $(ROUTED_DEF) scripts/power_grid.tcl
+	@mkdir -p $(@D)
+	DB=$(ROUTED_DEF) OUT=$(@D) $(PNR) scripts/power_grid.tcl > $(OWN_DIR)/grid.log 2>&1 || { tail -n 30 $(OWN_DIR)/grid.log; exit 1; }
 else
 WORKLOAD_CURRENTS = $(POWER_DIR)/workload/VSS.em.csv
+BIST_CURRENTS = $(POWER_DIR)/bist/VSS.em.csv
+GRID_SHAPES = $(POWER_DIR)/bist/shapes.csv
 endif
 
-power-density: $(WORKLOAD_CURRENTS) $(POWER_DIR)/bist/VSS.em.csv
-	python3 scripts/power_density.py check --case workload=$(dir $(WORKLOAD_CURRENTS)) --case bist=$(POWER_DIR)/bist \
-	  --shapes $(POWER_DIR)/bist/shapes.csv --lef $(TECH_LEF)
+power-density: $(WORKLOAD_CURRENTS) $(BIST_CURRENTS) $(GRID_SHAPES)
+	python3 scripts/power_density.py check --case workload=$(dir $(WORKLOAD_CURRENTS)) --case bist=$(dir $(BIST_CURRENTS)) \
+	  --shapes $(GRID_SHAPES) --lef $(TECH_LEF)
 
 own-checks: scan-shift reset-xcheck power-density
