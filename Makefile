@@ -19,7 +19,7 @@ SETTINGS = flow/settings.tcl
 .PHONY: manifest pictures all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: views $(FINAL_DB)
+all: views $(FINAL_DB) eco1
 
 # design files
 $(BUILD)/design.mk: $(DESIGN) FORCE
@@ -144,6 +144,7 @@ $(FINAL_DB): $(STAMPS)/final_db.sha
 	  || { tail -n 30 $(@D)/export.log; exit 1; }
 
 include flow/views.mk
+include eco/eco.mk
 
 # The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
 # every file still has the sum written here, so it judges one build.
@@ -157,13 +158,28 @@ manifest: $(MANIFEST)
 	@sha256sum --quiet -c $(MANIFEST) || { echo "$(BUILD) holds files of another build"; exit 1; }
 	@echo "manifest: $$(wc -l < $(MANIFEST)) files of $(BUILD) match"
 
-# the whole sign-off run from a clean checkout, with its figures recorded in runs/signoff.csv, then the
-# project's own checks on the final netlist and layout
+# The whole sign-off from a clean checkout: release 1.0's layout and its ECO 1, which is release 1.1, each with
+# the release bars and side by side, and the ECO's BIST variant beside them. Their figures must lie within 2% of
+# runs/signoff.csv. The project's own checks then judge the ECO's layout.
 # JUDGED stops every step from running again, so that an edit made during the run fails the own checks
 # instead of rebuilding the layout under them.
-signoff: manifest
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) --record; status=$$?; $(MAKE) own-checks JUDGED=1 || status=1; \
-	  $(MAKE) check-floorplan check-pad-table JUDGED=1 || status=1; $(MAKE) manifest JUDGED=1 || status=1; exit $$status
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
+signoff: manifest eco1-manifest
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO_OUT) \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO_OUT)-bist \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco1-bist.log 2>&1 & bist=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; wait $$bist || status=1; \
+	for log in $(TOP) $(TOP)-eco1 $(TOP)-eco1-bist; do echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO_PNR) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_OUT) || status=1; \
+	$(MAKE) check-floorplan JUDGED=1 || status=1; \
+	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO_DB) FINAL_GDS=$(ECO_GDS) || status=1; \
+	$(MAKE) manifest eco1-manifest JUDGED=1 || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)
