@@ -356,10 +356,34 @@ compares with the model.
    * - sensor and host bus
      - BIST request while a frame streams in and its results go out
      - no host byte is sent in the run, which starts at the third pixel
-       clock edge after the request rises; the bytes sent before it are the
-       start of the stream, cut anywhere, and the sensor bus is ignored
-       until the request falls
+       clock edge after the request rises, wherever it falls in the frame
+       (in a line, in horizontal blanking or in the last line); the bytes
+       sent before it are the start of the stream, cut anywhere, and the
+       sensor beats from the fourth edge on are ignored until the release
      - ``mbist``
+   * - sensor and host bus
+     - BIST request falling while a frame streams in
+     - done and pass fall at the third pixel clock edge after the request
+       falls, bist_active at the fifth, and the datapath leaves reset after
+       the seventh. The receiver takes the first SAV whose first beat is
+       sampled at the eighth edge or later, and the lines up to the next
+       frame start belong to no frame. The host gets a whole output line
+       for each of those lines, 16 line times later, as after ``rst_n``.
+       The run resets the whole datapath, its configuration registers and
+       frame count included, so no status packet of the frame that the run
+       cut is sent, and the first frame after the release is processed on
+       the reset values of the registers
+     - ``mbist``
+   * - BIST run
+     - reset by ``tms`` (five ``tck`` edges with ``tms`` high) during a run
+     - the TAP clears the request at the first ``tck`` edge in
+       Test-Logic-Reset, and the run stops as when the request falls. The
+       status register keeps its value: 0 during the march; while done
+       crosses, the result if the edge that loads it (the third after done
+       rises) comes no later than the edge that clears the request, else 0;
+       after the load, the result, also when a shift of ``MBIST_STATUS`` is
+       cut by the reset
+     - ``reset_tap``
    * - BIST run
      - ``trst_n`` or ``rst_n`` during a run
      - ``trst_n`` drops the request and aborts the run with status 0;
