@@ -1468,6 +1468,362 @@ module felsite_tb;
     end
   endtask
 
+  // releases close to a clock edge
+  // The window is where a release may be taken at either of two edges, in ns from the rising edge at the pins:
+  // before is how far ahead of the edge it begins, after how far behind it ends. A simulation without delays
+  // takes a release at the edge itself as either, so the defaults keep the edge inside both windows.
+  localparam logic [15:0] BLANK_SAV = 16'hABAB;
+  localparam logic [15:0] BLANK_EAV = 16'hB6B6;
+
+  real rst_before_ns = 0.4;
+  real rst_after_ns = 0.8;
+  real trst_before_ns = 0.0;
+  real trst_after_ns = 1.8;
+  int edge_step_ps = 50;
+  int edge_offsets [$];
+  int edges_seen [string];
+
+  int tck_edges = 0;
+
+  // each interval in which a reset was held, for the timing checks of a netlist with delays
+  realtime rst_low_since = 0.0;
+  realtime trst_low_since = 0.0;
+  string holds [$];
+
+  always @(negedge rst_n) rst_low_since = $realtime;
+  always @(posedge rst_n) holds.push_back($sformatf("reset held: rst_n %0.3f %0.3f", rst_low_since, $realtime));
+  always @(negedge trst_n) trst_low_since = $realtime;
+  always @(posedge trst_n) holds.push_back($sformatf("reset held: trst_n %0.3f %0.3f", trst_low_since, $realtime));
+
+  always @(posedge tck) tck_edges <= tck_edges + 1;
+
+  function automatic realtime pixel_edge_time(input int edge_number);
+    return pix_period / 2.0 + real'(edge_number - 1) * pix_period;
+  endfunction
+
+  function automatic realtime tck_edge_time(input int edge_number);
+    return pix_period / 2.0 + 2.0 + real'(edge_number - 1) * tck_period;
+  endfunction
+
+  // four-state samples of the control outputs, as scripts/reset_xcheck.py reads them
+  bit xcheck_on = 1'b0;
+  int xcheck_samples [string];
+  int xcheck_unknown [string];
+
+  function automatic void xcheck(input string name, input bit unknown);
+    if (!xcheck_on) return;
+    xcheck_samples[name]++;
+    if (!unknown) return;
+    xcheck_unknown[name]++;
+    fail($sformatf("%s is unknown", name));
+  endfunction
+
+  always @(negedge pix_in_clk) begin
+    xcheck("pix_out_valid", $isunknown(pix_out_valid));
+    if (pix_out_valid === 1'b1) xcheck("pix_out_data", $isunknown(pix_out_data));
+  end
+
+  always @(pix_in_clk) begin
+    #(pix_period / 4.0);
+    xcheck("pix_out_clk", $isunknown(pix_out_clk));
+  end
+
+  // a two-state simulator shows z only to a comparison in a block of the module, not in a task
+  bit tdo_floating = 1'b0;
+
+  always @(negedge tck) begin
+    #(tck_period / 8.0);
+    tdo_floating = tdo === 1'bz;
+    xcheck("tdo", tdo === 1'bx);
+    if (!tdo_floating) xcheck("tdo_driven", 1'b0);
+  end
+
+  // offsets in ps: fine steps across the window and 0.1 ns beyond it, coarse ones out to almost half a period
+  function automatic void make_offsets(input real before_ns, input real after_ns, input real period, input int step);
+    real coarse [7] = '{-0.45, -0.3, -0.15, 0.0, 0.15, 0.3, 0.45};
+    int low;
+    int high;
+    int offset;
+    edge_offsets.delete();
+    low = int'($floor((-before_ns * 1000.0 - 100.0) / real'(step))) * step;
+    high = int'($ceil((after_ns * 1000.0 + 100.0) / real'(step))) * step;
+    if (real'(-low) >= period * 500.0 || real'(high) >= period * 500.0)
+      fail($sformatf("a window of %0.1f ns before and %0.1f ns after the edge does not fit in half a period", before_ns, after_ns));
+    foreach (coarse[i]) begin
+      offset = int'(coarse[i] * period * 1000.0);
+      if (offset < low) edge_offsets.push_back(offset);
+    end
+    for (int fine = low; fine <= high; fine += step) edge_offsets.push_back(fine);
+    foreach (coarse[i]) begin
+      offset = int'(coarse[i] * period * 1000.0);
+      if (offset > high) edge_offsets.push_back(offset);
+    end
+  endfunction
+
+  // before, in or after the window, to the ps
+  function automatic int edge_side(input real offset, input real before_ns, input real after_ns);
+    if (int'(offset * 1000.0) < int'(-before_ns * 1000.0)) return -1;
+    if (int'(offset * 1000.0) > int'(after_ns * 1000.0)) return 1;
+    return 0;
+  endfunction
+
+  // random beats, case fragments and tck traffic before a reset
+  task automatic edge_traffic(input int cycles);
+    int k;
+    int run;
+    int mode;
+    int tck_cycles;
+    logic unused;
+    k = $urandom_range(0, stimulus_count - 1);
+    tck_cycles = cycles / 4;
+    fork
+      while (cycles > 0) begin
+        run = $urandom_range(8, 48);
+        mode = $urandom_range(0, 2);
+        repeat (run) begin
+          @(negedge pix_in_clk);
+          if (mode == 0) drive_beat(1'b0, 16'h0000);
+          else if (mode == 1) drive_beat(1'($urandom), 16'($urandom));
+          else begin
+            drive_beat(stimulus_mem[k][16], stimulus_mem[k][15:0]);
+            k = (k + 1) % stimulus_count;
+          end
+        end
+        cycles -= run;
+      end
+      repeat (tck_cycles) tck_cycle($urandom_range(0, 2) == 0, 1'($urandom), unused);
+    join
+  endtask
+
+  // a blanking line whose SAV begins at sav_cycle, and the host bytes that follow the reset: nothing, or its
+  // output line at the usual delay
+  task automatic probe_pixel(input int sav_cycle, output bit accepted, input string what);
+    logic [15:0] beats [8] = '{16'hFFFF, 16'h0000, 16'h0000, BLANK_SAV, 16'hFFFF, 16'h0000, 16'h0000, BLANK_EAV};
+    logic [7:0] values [8] = '{8'hFF, 8'h00, 8'h00, BLANK_SAV[7:0], 8'hFF, 8'h00, 8'h00, BLANK_EAV[7:0]};
+    int delay;
+    accepted = 1'b0;
+    wait (edge_count >= sav_cycle - 1);
+    foreach (beats[i]) begin
+      @(negedge pix_in_clk);
+      drive_beat(1'b1, beats[i]);
+    end
+    @(negedge pix_in_clk);
+    drive_beat(1'b0, 16'h0000);
+    wait (edge_count >= sav_cycle + 3 + (design_delay < 0 ? 64 : design_delay) + 16);
+    if (received.size() == 0) return;
+    delay = received[0].cycle - (sav_cycle + 3);
+    if (received.size() != 8) begin
+      fail($sformatf("%s: %0d host bytes after the reset, the first 0x%02h at cycle %0d, the SAV at %0d", what,
+                     received.size(), received[0].value, received[0].cycle, sav_cycle));
+      return;
+    end
+    foreach (values[i])
+      if (received[i].value !== values[i] || received[i].cycle != received[0].cycle + i) begin
+        fail($sformatf("%s: host byte %0d is 0x%02h at cycle %0d, not the blanking line of the SAV at cycle %0d", what, i,
+                       received[i].value, received[i].cycle, sav_cycle));
+        return;
+      end
+    accepted = 1'b1;
+    if (design_delay < 0) begin
+      design_delay = delay;
+      note($sformatf("output SAV %0d clocks after the input SAV", delay));
+    end else if (delay != design_delay) begin
+      fail($sformatf("%s: output SAV %0d clocks after the input SAV, not %0d", what, delay, design_delay));
+    end
+  endtask
+
+  // IDCODE read with tms low at tck edge first_edge, which leaves Test-Logic-Reset if the TAP takes it, then
+  // back to Test-Logic-Reset. A TAP still in reset leaves tdo floating.
+  task automatic probe_tap(input int first_edge, output bit accepted, input string what);
+    logic [31:0] value;
+    int floating;
+    logic unused;
+    accepted = 1'b0;
+    wait (tck_edges >= first_edge - 1);
+    tck_cycle(1'b0, 1'b0, unused);
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    floating = 0;
+    for (int i = 0; i < 32; i++) begin
+      @(negedge tck);
+      tms = i == 31;
+      #(tck_period / 4.0);
+      value[i] = tdo;
+      if (tdo_floating) floating++;
+      @(posedge tck);
+    end
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    if (floating == 0) $display("XCHECK IDCODE %h", value);
+    if (floating == 0 && value === IDCODE) accepted = 1'b1;
+    else if (floating != 32) fail($sformatf("%s: IDCODE reads %h with %0d bits floating", what, value, floating));
+    repeat (5) tck_cycle(1'b1, 1'b0, unused);
+  endtask
+
+  // One release of rst_n, trst_n or both after traffic, offset ps from the reference edge: the pixel edge for
+  // rst_n, the tck edge for trst_n alone, and for both the last pixel edge at or before the tck edge, trst_n
+  // following rst_n by gap ps. The probes ask for the first access at the first edge that must take it or,
+  // with early set, one edge before.
+  task automatic edge_trial(input bit pixel, input bit tap, input int offset, input int gap, input bit early,
+                            output bit pixel_accepted, output bit tap_accepted,
+                            output real pixel_offset, output real tap_offset);
+    int pixel_reference;
+    int tap_reference;
+    int sav_cycle;
+    int access_edge;
+    realtime asserted;
+    realtime rst_time;
+    realtime trst_time;
+    string what;
+    pixel_accepted = 1'b0;
+    tap_accepted = 1'b0;
+    allow(1200);
+    received.delete();
+    edge_traffic($urandom_range(16, 96));
+
+    // a reset by tms drops any request that the traffic made, and the idle bus leaves no host byte in flight
+    if (pixel) begin
+      tap_reset_by_tms();
+      repeat (32) begin
+        @(negedge pix_in_clk);
+        drive_beat(1'b0, 16'h0000);
+      end
+    end
+
+    if (pixel) @(negedge pix_in_clk);
+    else @(negedge tck);
+    asserted = $realtime;
+    if (pixel) begin
+      rst_n = 1'b0;
+      received.delete();
+    end
+    if (tap) begin
+      jtag_check_on = 1'b0;
+      tms = 1'b1;
+      trst_n = 1'b0;
+    end
+
+    // each reset at least its minimum length
+    if (tap) begin
+      tap_reference = tck_edges + 1;
+      while (tck_edge_time(tap_reference) - 0.5 * tck_period < asserted + 2.0 * tck_period) tap_reference++;
+    end
+    if (pixel && tap) begin
+      pixel_reference = int'($floor((tck_edge_time(tap_reference) - pix_period / 2.0) / pix_period)) + 1;
+      rst_time = pixel_edge_time(pixel_reference) + real'(offset) / 1000.0;
+      trst_time = rst_time + real'(gap) / 1000.0;
+    end else if (pixel) begin
+      pixel_reference = edge_count + 4;
+      rst_time = pixel_edge_time(pixel_reference) + real'(offset) / 1000.0;
+    end else begin
+      trst_time = tck_edge_time(tap_reference) + real'(offset) / 1000.0;
+    end
+
+    // the first access at E + 2, where E is the later edge that may take the release
+    if (pixel) begin
+      pixel_offset = rst_time - pixel_edge_time(pixel_reference);
+      sav_cycle = pixel_reference + (edge_side(pixel_offset, rst_before_ns, rst_after_ns) < 0 ? 0 : 1) + (early ? 1 : 2);
+    end
+    if (tap) begin
+      tap_offset = trst_time - tck_edge_time(tap_reference);
+      access_edge = tap_reference + (edge_side(tap_offset, trst_before_ns, trst_after_ns) < 0 ? 0 : 1) + (early ? 1 : 2);
+    end
+    what = $sformatf("%s%s released %0.3f ns from the edge, %s access", pixel ? "rst_n" : "", tap ? (pixel ? " and trst_n" : "trst_n") : "",
+                     pixel ? pixel_offset : tap_offset, early ? "early" : "first");
+
+    fork
+      if (pixel) begin
+        #(rst_time - $realtime);
+        rst_n = 1'b1;
+      end
+      if (tap) begin
+        #(trst_time - $realtime);
+        trst_n = 1'b1;
+      end
+      if (pixel) probe_pixel(sav_cycle, pixel_accepted, what);
+      if (tap) probe_tap(access_edge, tap_accepted, what);
+    join
+    jtag_check_on = 1'b1;
+  endtask
+
+  // Outside the window the release is taken at the stated edge, so the early access must fail and the first
+  // succeed. Inside it either edge may take it, and the early access tells which.
+  function automatic void judge_edge(input string name, input real offset, input real before_ns, input real after_ns,
+                                     input bit early, input bit first);
+    string side;
+    string taken;
+    side = edge_side(offset, before_ns, after_ns) < 0 ? "before" : edge_side(offset, before_ns, after_ns) > 0 ? "after" : "window";
+    if (side == "before") taken = early ? "a clock earlier" : "at the edge";
+    else taken = early ? "at the edge" : "at the next edge";
+    if (!first) fail($sformatf("%s released %0.3f ns from the edge: the first access allowed was not taken", name, offset));
+    if (side != "window" && early)
+      fail($sformatf("%s released %0.3f ns from the edge: taken one edge earlier than the window allows", name, offset));
+    edges_seen[{name, " ", side, " ", taken}]++;
+    note($sformatf("%s %7.3f ns: %s, taken %s", name, offset, side == "window" ? "in the window" : {side, " the window"}, taken));
+  endfunction
+
+  task automatic edge_release(input bit pixel, input bit tap, input int offset, input int gap);
+    bit pixel_early;
+    bit tap_early;
+    bit pixel_first;
+    bit tap_first;
+    real pixel_offset;
+    real tap_offset;
+    edge_trial(pixel, tap, offset, gap, 1'b1, pixel_early, tap_early, pixel_offset, tap_offset);
+    edge_trial(pixel, tap, offset, gap, 1'b0, pixel_first, tap_first, pixel_offset, tap_offset);
+    if (pixel) judge_edge("rst_n", pixel_offset, rst_before_ns, rst_after_ns, pixel_early, pixel_first);
+    if (tap) judge_edge("trst_n", tap_offset, trst_before_ns, trst_after_ns, tap_early, tap_first);
+  endtask
+
+  task automatic sweep_reset_edges();
+    int count;
+    void'($value$plusargs("rst_before_ns=%f", rst_before_ns));
+    void'($value$plusargs("rst_after_ns=%f", rst_after_ns));
+    void'($value$plusargs("trst_before_ns=%f", trst_before_ns));
+    void'($value$plusargs("trst_after_ns=%f", trst_after_ns));
+    void'($value$plusargs("edge_step_ps=%d", edge_step_ps));
+    note($sformatf("reset edges: rst_n window %0.1f ns before to %0.1f ns after the edge, trst_n %0.1f to %0.1f, steps of %0d ps",
+                   rst_before_ns, rst_after_ns, trst_before_ns, trst_after_ns, edge_step_ps));
+    $display("XCHECK checks from %0.1f ns", $realtime);
+    xcheck_on = 1'b1;
+    stream_mode = 2;
+    edges_seen.delete();
+
+    make_offsets(rst_before_ns, rst_after_ns, pix_period, edge_step_ps);
+    count = edge_offsets.size();
+    foreach (edge_offsets[i]) edge_release(1'b1, 1'b0, edge_offsets[i], 0);
+    make_offsets(trst_before_ns, trst_after_ns, tck_period, edge_step_ps);
+    count += edge_offsets.size();
+    foreach (edge_offsets[i]) edge_release(1'b0, 1'b1, edge_offsets[i], 0);
+
+    // both at one instant, and trst_n 2 ns later, where each stands at the same offset from its own edge
+    make_offsets(rst_before_ns, rst_after_ns, pix_period, 2 * edge_step_ps);
+    count += 2 * edge_offsets.size();
+    foreach (edge_offsets[i]) begin
+      edge_release(1'b1, 1'b1, edge_offsets[i], 0);
+      edge_release(1'b1, 1'b1, edge_offsets[i], 2000);
+    end
+
+    foreach (holds[i]) note(holds[i]);
+    foreach (edges_seen[outcome]) note($sformatf("reset edges: %s %0d", outcome, edges_seen[outcome]));
+    note($sformatf("reset edges: %0d releases", count));
+    xcheck_on = 1'b0;
+    foreach (xcheck_samples[name])
+      $display("XCHECK COUNT %s %0d %0d", name, xcheck_samples[name], xcheck_unknown.exists(name) ? xcheck_unknown[name] : 0);
+    $display("XCHECK END");
+    stream_mode = 0;
+  endtask
+
+  task automatic test_reset_edges();
+    load_case(case_name);
+    if (finished) return;
+    @(negedge pix_in_clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge pix_in_clk);
+    sweep_reset_edges();
+  endtask
+
   task automatic test_reset_both();
     int seed;
     int length;
@@ -1506,6 +1862,7 @@ module felsite_tb;
         if (status !== 15'h0) fail($sformatf("status after both resets reads %s", status_text(status)));
       end
     join
+    sweep_reset_edges();
   endtask
 
   initial begin : main
@@ -1518,7 +1875,7 @@ module felsite_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     case (test_name)
       "reset_tap", "mbist": case_name = "extremes";
-      "reset_both": case_name = "config";
+      "reset_both", "reset_edges": case_name = "config";
       "jtag": case_name = "wide_row";
       default: case_name = test_name;
     endcase
@@ -1529,6 +1886,7 @@ module felsite_tb;
       "workload", "config", "edge_480", "edge_472", "errors", "extremes", "reset_pixel": test_stream();
       "reset_tap": test_reset_tap();
       "reset_both": test_reset_both();
+      "reset_edges": test_reset_edges();
       "jtag": test_jtag();
       "mbist": test_mbist(1'b0);
       "mbist_fault": test_mbist(1'b1);
