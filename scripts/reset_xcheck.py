@@ -33,6 +33,27 @@ def read_log(path):
     return counts, shown, idcodes
 
 
+def judge(counts, idcodes, idcode):
+    failures = []
+    for name in SIGNALS:
+        total, bad = counts.get(name, (0, 0))
+        print(f"{name}: {total} samples, {bad} unknown")
+        if total == 0:
+            failures.append(f"{name} was never sampled")
+        elif bad:
+            failures.append(f"{name} is unknown in {bad} of {total} samples")
+
+    # tdo must have been driven, or its check says nothing about an enabled output
+    driven = counts.get("tdo_driven", (0, 0))[0]
+    wrong = [code for code in idcodes if code.lower() != idcode]
+    print(f"tdo: driven in {driven} tck cycles, {len(idcodes)} IDCODE reads, {len(wrong)} wrong")
+    if driven == 0 or not idcodes:
+        failures.append("tdo was never enabled")
+    if wrong:
+        failures.append(f"IDCODE read as {wrong[0]}, not {idcode}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -61,24 +82,7 @@ def main():
         return 1
     print(f"reset xcheck: {args.cycles} stimulus cycles of {args.stimulus} simulated in {time.time() - start:.0f} s")
 
-    failures = []
-    for name in SIGNALS:
-        total, bad = counts.get(name, (0, 0))
-        print(f"{name}: {total} samples, {bad} unknown")
-        if total == 0:
-            failures.append(f"{name} was never sampled")
-        elif bad:
-            failures.append(f"{name} is unknown in {bad} of {total} samples")
-
-    # tdo must have been driven, or its check says nothing about an enabled output
-    driven = counts.get("tdo_driven", (0, 0))[0]
-    wrong = [code for code in idcodes if code.lower() != args.idcode]
-    print(f"tdo: driven in {driven} tck cycles, {len(idcodes)} IDCODE reads, {len(wrong)} wrong")
-    if driven == 0 or not idcodes:
-        failures.append("tdo was never enabled")
-    if wrong:
-        failures.append(f"IDCODE read as {wrong[0]}, not {args.idcode}")
-
+    failures = judge(counts, idcodes, args.idcode)
     for line in shown:
         print(f"  {line}")
     for failure in failures:
