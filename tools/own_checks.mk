@@ -5,7 +5,7 @@ OWN_DB ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PNR_DIR)/3_3_detail_pla
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 POWER_DIR = $(OWN_DIR)/power
 
-.PHONY: scan-shift reset-xcheck power-density own-checks
+.PHONY: scan-shift reset-xcheck reset-edges power-density own-checks
 
 scan-shift: $(OWN_NETLIST)
 	python3 scripts/scan_shift.py $(OWN_NETLIST) --chains $(PNR_DIR)/scan_chains.txt \
@@ -13,6 +13,12 @@ scan-shift: $(OWN_NETLIST)
 
 reset-xcheck: $(OWN_NETLIST)
 	python3 scripts/reset_xcheck.py $(OWN_NETLIST) --build $(OWN_DIR)/reset_xcheck --threads $(THREADS)
+
+# The SDF is written from the routed database, whose instance names only the final netlist shares. The files
+# are not prerequisites, so that a missing one fails the check instead of building the layout.
+reset-edges:
+	python3 scripts/reset_edges.py --netlist $(PNR_DIR)/6_final.v --db $(PNR_DIR)/6_final.odb \
+	  --parasitics $(SIGNOFF_OUT)/parasitics --pnr "$(PNR)" --build $(OWN_DIR)/reset_edges --threads $(THREADS)
 
 # Gate-level activity of the workload and of the BIST window feeds the router's grid analysis. Once a routed
 # design exists, sign-off's own power and ir figures replace the workload's estimate.
@@ -38,4 +44,4 @@ power-density: $(WORKLOAD_CURRENTS) $(POWER_DIR)/bist/VSS.em.csv
 	python3 scripts/power_density.py check --case workload=$(dir $(WORKLOAD_CURRENTS)) --case bist=$(POWER_DIR)/bist \
 	  --shapes $(POWER_DIR)/bist/shapes.csv --lef $(TECH_LEF)
 
-own-checks: scan-shift reset-xcheck power-density
+own-checks: scan-shift reset-xcheck reset-edges power-density
