@@ -44,7 +44,7 @@ models in ``tests/models`` take the place of the kit's, because the runs
    * - ``+case=NAME``
      - the run's name
      - case played; ``extremes`` for ``reset_tap`` and ``mbist``, ``config``
-       for ``reset_both``, ``wide_row`` for ``jtag``
+       for ``reset_both`` and ``reset_edges``, ``wide_row`` for ``jtag``
    * - ``+cases=DIR``
      - ``tests/cases``
      - folder of the cases
@@ -63,6 +63,15 @@ models in ``tests/models`` take the place of the kit's, because the runs
      - -4, 12, 1
      - ``rst_n`` offsets of ``bist_crossing``, in pixel clocks after the edge
        at which done rises
+   * - ``+rst_before_ns=B``, ``+rst_after_ns=A``
+     - 0.4, 0.8
+     - window of ``rst_n`` in `Releases close to an edge`_
+   * - ``+trst_before_ns=B``, ``+trst_after_ns=A``
+     - 0.0, 1.8
+     - window of ``trst_n``
+   * - ``+edge_step_ps=S``
+     - 50
+     - step of the offsets inside a window
    * - ``+period_ns=P``
      - 10
      - period of ``pix_in_clk``
@@ -94,7 +103,9 @@ and ``tdi`` change at the falling edge of ``tck`` and ``tdo`` is sampled a
 quarter period before the rising edge, which suits a TDO launched at either
 edge. ``trst_n`` is pulsed for two ``tck`` periods from a falling edge, then
 ``tms`` is held high for two rising edges and the first access is made at
-the third.
+the third. The sweep of `Releases close to an edge`_ is the one exception
+to these phases: it releases the resets at chosen offsets from a rising
+edge.
 
 Vector files
 ------------
@@ -235,7 +246,8 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
        ``tms`` and ``tdi``, with a BIST request in half the seeds, then both
        resets at once at their minimum lengths. The case is compared after
        ``rst_n``, and IDCODE and a status of 0 are read from the first edge
-       allowed after ``trst_n``
+       allowed after ``trst_n``. Then the sweep of `Releases close to an
+       edge`_, which ``+test=reset_edges`` runs alone
    * - ``+test=jtag``
      - IDCODE after ``trst_n``, a 40-bit IDCODE shift that shows a 32-bit
        register, all thirteen bypass codes with a 17-bit pattern delayed by
@@ -293,7 +305,7 @@ shows that the controller waits for the last compare.
    +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
    +test=bist_crossing +sram_fault=u_field.u_macro
 
-Together they simulate about 1,330,000 pixel clocks, of which ``reset_tap``,
+Together they simulate about 1,395,000 pixel clocks, of which ``reset_tap``,
 ``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 925,000.
 
 BIST timing
@@ -382,6 +394,11 @@ falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
      - 7,305 clocks of random beats, case fragments and random ``tms`` and
        ``tdi`` before the resets. On both netlists sign-off also starts
        every run from three random states and from all ones
+   * - release close to a clock edge
+     - ``reset_both +seed=1`` (``reset_edges`` alone), own check ``reset-edges``
+     - ``rst_n``, ``trst_n`` and both released across and around the window of
+       `Releases close to an edge`_, each followed by the first access, on the
+       RTL, both netlists and the final netlist with its delays at both corners
    * - ``rst_n`` in the request transfer
      - ``mbist``
      - offsets -3 to 3, so that the pulse covers and releases in each clock
@@ -426,6 +443,147 @@ coverage and mutants over the same runs. On the final netlist
 ``reset_tap`` took 84 s, ``mbist`` 54 s and ``reset_pixel`` 30 s in an
 earlier gatesim run of these benches. ``make bench`` in the project's own
 simulator was not run again.
+
+Releases close to an edge
+-------------------------
+
+Each reset synchronizer (``u_core.u_dft.u_pix_reset`` and
+``u_core.u_datapath_reset`` on ``pix_clk``, ``u_core.u_dft.u_tck_reset`` on
+``tck``) releases two rising edges after the edge E that takes the release.
+A release more than ``B`` ahead of a rising edge at the pins is taken at
+that edge, one more than ``A`` behind it is taken at the next edge, and one
+in between may be taken at either. The first access that must be accepted
+is then at E + 2 for the later of the two edges: an SAV whose first beat is
+at cycle E + 2, or ``tms`` low at ``tck`` edge E + 2, which leaves
+Test-Logic-Reset, followed by an IDCODE read.
+
+``B`` and ``A`` come from static timing of the final layout with the corner's
+Liberty and the sign-off parasitics (``scripts/reset_timing.tcl``), each reset
+launched at its clock's edge at the pin with its exceptions taken off. The
+constraints' on-chip variation and input drivers are kept and the clock
+uncertainty is left out. At the RESET_B and CLK pins of each synchronizer
+flop,
+
+.. code-block:: text
+
+   B = latest reset arrival + recovery time - earliest clock arrival
+   A = latest clock arrival - earliest reset arrival + removal time
+
+.. list-table:: Windows of the final layout (the worse of the two flops)
+   :header-rows: 1
+
+   * - corner
+     - synchronizer
+     - clock arrival (ps)
+     - reset arrival (ps)
+     - recovery, removal (ps)
+     - B (ns)
+     - A (ns)
+   * - slow
+     - ``u_pix_reset``
+     - 2,319 to 2,682
+     - 1,769 to 2,030
+     - 203, -168
+     - -0.086
+     - 0.746
+   * - slow
+     - ``u_datapath_reset``
+     - 2,341 to 2,719
+     - 2,051 to 2,348
+     - 294, -254
+     - 0.301
+     - 0.414
+   * - slow
+     - ``u_tck_reset``
+     - 2,476 to 2,833
+     - 909 to 1,079
+     - 253, -210
+     - -1.144
+     - 1.714
+   * - fast
+     - ``u_pix_reset``
+     - 931 to 1,088
+     - 705 to 812
+     - 78, -65
+     - -0.042
+     - 0.317
+   * - fast
+     - ``u_datapath_reset``
+     - 952 to 1,120
+     - 817 to 938
+     - 102, -85
+     - 0.089
+     - 0.217
+   * - fast
+     - ``u_tck_reset``
+     - 1,004 to 1,152
+     - 363 to 434
+     - 92, -75
+     - -0.477
+     - 0.714
+
+Rounded outward to 0.1 ns, the window of ``rst_n`` is 0.4 ns before to
+0.8 ns after the edge at the slow corner and 0.1 to 0.4 ns at the fast one.
+The window of ``trst_n`` lies wholly after the edge, because the clock
+reaches the TAP synchronizer later than the reset (by about 1.5 ns at the
+slow corner and 0.6 ns at the fast one): it starts
+1.1 ns after the edge and ends 1.8 ns after it at the slow corner, and 0.4
+and 0.8 ns at the fast one. The bench's defaults are the slow corner's,
+except that ``B`` of ``trst_n`` is 0.0 instead of -0.4. A simulation without
+delays decides a release at the edge itself by the order of events, so the
+edge must lie in every window that such a simulation plays.
+
+The sweep plays ``rst_n`` alone, ``trst_n`` alone, and both together at one
+instant and with ``trst_n`` 2 ns after ``rst_n``, which puts each at the
+same offset from its own edge because ``tck`` rises 2 ns after
+``pix_in_clk``. The offsets go from 0.1 ns before the window to 0.1 ns after
+it in steps of 50 ps (100 ps for both together), and to 0, 0.15, 0.3 and
+0.45 periods on either side outside it. Each release follows 16 to 96
+clocks of random beats, case fragments and ``tck`` traffic. Before
+``rst_n`` a reset by ``tms`` drops any request that the traffic made, and
+the sensor bus idles for 32 clocks so that no host byte is under way. Each
+reset is held at least its minimum length.
+
+Every offset is played twice, with the first access at the first edge that
+must take it and one edge earlier. The first must succeed. Outside the
+window the early one must fail, and inside it the early one shows which
+edge took the release, which the run notes for every offset. A pixel access
+is a blanking line, and it succeeds when its output line (SAV and EAV) comes
+at the usual delay, 44 clocks, with no other host byte after the reset. A
+TAP access succeeds when it reads IDCODE. It fails when ``tdo`` floats
+through all 32 bits, and anything else fails the run. Throughout the sweep
+``pix_out_valid`` and ``pix_out_clk`` must never be unknown, ``tdo`` must be
+0, 1 or floating, and ``pix_out_data`` known whenever ``pix_out_valid`` is
+1. The counts are printed in the form that ``scripts/reset_xcheck.py``
+reads. With the defaults the sweep makes 124 releases in about 65,000
+pixel clocks.
+
+.. list-table:: Edge that took a release inside the window
+   :header-rows: 1
+
+   * - simulation
+     - ``rst_n``: the next edge from
+     - ``trst_n``: the next edge from
+   * - RTL, final netlist without delays (random and all-ones starts)
+     - 0.05 ns
+     - 0.05 ns
+   * - final netlist, slow corner delays
+     - 0.40 ns
+     - 1.70 ns
+   * - final netlist, fast corner delays
+     - 0.15 ns
+     - 0.70 ns
+
+Every release before these offsets was taken at the edge itself, in every
+run of the sweep. The receiver leaves reset with ``u_datapath_reset``, whose
+reset passes the gate with ``bist_active``, and the window of
+``u_pix_reset`` lies about 0.3 ns later. A release between the two can
+therefore let the line buffer, the SRAM wrappers and the BIST controller
+leave reset one clock before the datapath. The first access then still
+succeeds at E + 2.
+
+On the RTL ``reset_both +seed=1`` took 2.7 s and ``reset_edges`` 1.7 s. On
+the final netlist without delays they took 54 s and 36 s.
 
 Checks
 ------
@@ -534,9 +692,6 @@ Not checked
 - On the RTL every run starts from the simulator's zeros, since the bench
   cannot reach inside ``dut``. A random start is made only by the traffic
   of ``reset_both`` and, on the netlists, by sign-off's starts.
-- Every reset changes at a falling edge of ``pix_in_clk`` or ``tck``, at
-  least 2 ns from a rising edge of either clock, so a release close to an
-  edge, where a synchronizer may take one clock more, is not simulated.
 - A request that falls while a frame streams in is not checked. Every
   request in the bench falls with the sensor bus idle, and the receiver's
   wait for the next frame start is seen only from an idle bus.
@@ -550,11 +705,13 @@ Not checked
 Checks on the netlist and layout
 --------------------------------
 
-Three scripts check what sign-off does not measure. They run on the latest
+Four scripts check what sign-off does not measure. They run on the latest
 netlist and layout (``build/pnr/6_final.v`` and ``6_final.def`` once they
 exist, else ``3_3_detail_place.v`` and ``.odb``) and exit with 1 on any
 failure or when a step cannot run. Every simulation is four-state, starts
-from X and uses the kit's cell models without timing.
+from X and uses the kit's cell models, without timing but in
+``reset-edges``, which needs the routed database, ``6_final.v`` and
+sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -573,12 +730,36 @@ from X and uses the kit's cell models without timing.
        pix_out_valid and pix_out_clk are never unknown, tdo is 0, 1 or
        floating, and pix_out_data is known whenever pix_out_valid is 1, over
        8000 cycles of the config stimulus with IDCODE read throughout
+   * - ``reset-edges``
+     - ``scripts/reset_edges.py``, ``scripts/reset_timing.tcl``,
+       ``tests/tb/felsite_tb.sv``
+     - at the slow and the fast corner, the window of `Releases close to an
+       edge`_ measured on the layout lies inside the bench's defaults, and
+       ``+test=reset_edges`` with that corner's window passes on
+       ``6_final.v`` with the corner's SDF (late delays at the slow corner,
+       early ones at the fast), with no timing-check violation and no
+       control output unknown
    * - ``power-density``
      - ``scripts/power_density.py``, ``scripts/power_grid.tcl``
      - at 1.25 times the power, every strap, via and pad connection stays
        under 70% of the technology LEF's DC limit (per um of width, per um2
        of cut), and the static drop stays under 1.6% at the workload's power
        and 2% at 1.25 times it, for the workload and for BIST
+
+In ``reset-edges`` the SDF is written with the database, Liberty and
+parasitics of one corner in one session. The recovery and removal checks of
+the six synchronizer flops (``stage_0`` and ``stage_1`` of each
+synchronizer) are taken out of a copy of it, because a release close to an
+edge breaks them by design and the synchronizer then takes the release one
+edge later. Every other check is kept, and a violation makes its flop
+unknown. Static timing leaves out the reset arcs, and the kit's models check
+a flop's data inputs even while its reset holds it, so a violation of a flop
+whose domain is held in reset at that time (``rst_n`` for the pixel domain,
+``trst_n`` for ``u_tap`` and ``u_tck_reset``) is listed but not judged. In
+the release-1.0 layout the slow corner showed 157 such rows, from the start
+of the simulation and from the spread of each asserted ``rst_n``, and the
+fast corner none. Both corners passed, with 103 and 69 releases, in less
+than a minute each.
 
 The workload's power is taken over the whole ``test=workload`` run and the
 BIST power from the rise of bist_active to the rise of done in
@@ -603,6 +784,13 @@ Each script was seen to fail on a bad input: ``scan-shift`` on a chain list
 with one flop removed and on a netlist with one scan enable tied to 0;
 ``reset-xcheck`` on a netlist with the reset of the formatter's mode
 register tied off (pix_out_valid unknown in 65 of 9026 samples);
+``reset-edges`` on an SDF that keeps the synchronizers' recovery and
+removal checks (eight violations on their flops, pix_out_valid unknown in
+6,621 of 54,152 samples and ``tdo`` in 61, IDCODE read as unknown), on a
+missing SPEF and on a simulation cut by its time-out. On the slow corner's
+SDF the bench failed with a window of zero (releases 0.05 and 0.1 ns after
+the edge taken at it, 9 errors) and, when it asks for the first access one
+edge early, at the fast corner (78 errors, the first at -4.5 ns);
 ``power-density`` on LEF limits cut to a tenth, a garbled line, a missing
 file, a layer with no limit, and a shape list without the Metal1 rails
 (166,590 VDD segments on no shape). ``scripts/check_floorplan.py`` failed on a

@@ -95,7 +95,7 @@ command (the project's sign-off) and the four tools that
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
 | `make` | every result: the filled GDS, the database that sign-off reads and the hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | the whole sign-off run and the project's own checks (scan shift, four-state reset, current density, floorplan, pad table), which may not rebuild what sign-off judged |
+| `make signoff` | the whole sign-off run and the project's own checks (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table), which may not rebuild what sign-off judged |
 | `make check-views` | the hand-off views and their checks |
 | `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
@@ -114,9 +114,9 @@ stamps and manifest stay in its own folder.
 - The status packet of a frame is replaced by the next frame's when that frame
   ends within 16 lines, which only a frame of fewer than 16 rows (one that
   breaks the raster rules) can do.
-- Not covered by any bench run: resets released close to a clock edge, a
-  BIST request that falls while a frame is streaming in, and a TAP reset by
-  `tms` in the middle of a BIST run (listed in doc/verification.rst).
+- Not covered by any bench run: a BIST request that falls while a frame is
+  streaming in, and a TAP reset by `tms` in the middle of a BIST run (listed
+  in doc/verification.rst).
 - The hand-off Liberty views carry no on-chip variation and no arcs for the
   scan ports, and the SPEF's values are not checked (doc/integration.rst).
 - Sign-off's reading of a DEF leaves out the pad and bond-pad abstracts outside
