@@ -308,15 +308,19 @@ class Chip:
         if not 13 <= iterations <= 18:
             raise ValueError("CORDIC_ITERATIONS must be 13 to 18")
         self.iterations = iterations
-        self.line_buffer = [None] * (LINE_SLOTS * SLOT_WORDS)
-        self.stats = [[None] * 256, [None] * 256]
-        self.field = [None] * 256
+        self.forget()
         self.output = []
         self.unknown = []
         self.events = []
         self.sequence = 0
         self.epoch = -1
         self.reset()
+
+    def forget(self):
+        """Every SRAM reads as unwritten, as at power-on or after a BIST run."""
+        self.line_buffer = [None] * (LINE_SLOTS * SLOT_WORDS)
+        self.stats = [[None] * 256, [None] * 256]
+        self.field = [None] * 256
 
     def reset(self):
         self.epoch += 1
@@ -621,9 +625,11 @@ class Chip:
         self.events = []
 
 
-def run(cycles, resets=(), iterations=16):
+def run(cycles, resets=(), iterations=16, bist=False):
     """cycles: (valid, beat) per clock; resets: (cycle, length) with rst_n low for
-    cycles [cycle, cycle + length).  Returns the chip, whose output holds the lines."""
+    cycles [cycle, cycle + length).  With bist set, each reset stands for the
+    datapath reset of a BIST run, after which every SRAM reads as unwritten.
+    Returns the chip, whose output holds the lines."""
     chip = Chip(iterations)
     starts = {}
     for start, length in resets:
@@ -633,6 +639,8 @@ def run(cycles, resets=(), iterations=16):
         if cycle in starts:
             chip.halt(cycle)
             chip.reset()
+            if bist:
+                chip.forget()
             # no sav is taken that begins before the second edge after release
             skip_until = cycle + starts[cycle] + 2
         if cycle < skip_until:
@@ -662,10 +670,12 @@ def main():
     parser.add_argument("stimulus")
     parser.add_argument("--reset", action="append", default=[],
                         help="CYCLE:LENGTH of an rst_n pulse")
+    parser.add_argument("--bist", action="store_true",
+                        help="each reset is a BIST run, which overwrites every SRAM")
     parser.add_argument("--iterations", type=int, default=16)
     arguments = parser.parse_args()
     resets = [tuple(int(part) for part in text.split(":")) for text in arguments.reset]
-    chip = run(read_stimulus(arguments.stimulus), resets, arguments.iterations)
+    chip = run(read_stimulus(arguments.stimulus), resets, arguments.iterations, arguments.bist)
     last_epoch = chip.epoch
     for kind, byte, _ in flatten(line for line in chip.output if line.epoch == last_epoch):
         print(f"{kind:01X}{byte:02X}")
