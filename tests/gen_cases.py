@@ -399,6 +399,141 @@ def case_extremes():
     return {"cycles": stream.cycles, "period": period}
 
 
+# BIST request in a streaming frame: u and v are the stimulus cycles sampled at the
+# pixel edges of the request's update and fall. The datapath ignores cycles u + 4
+# to v + 7, which the model takes as a reset at u + 4 of v - u + 2 clocks.
+BIST_DONE = 10247
+BIST_READ = 700
+
+
+def bist_setup():
+    return packet(
+        write_pair(register("FREQ_RATIO"), 3),
+        write_pair(register("GAIN_1"), 200),
+        write_pair(register("GAIN_2"), 40),
+        write_pair(register("WEIGHTS"), 0x3A5),
+        write_pair(register("AMP_THRESHOLD"), 90),
+        write_pair(register("RESIDUAL_THRESHOLD"), 6000),
+        write_pair(register("DEPTH_SCALE"), 2500),
+        write_pair(register("CONTROL"), model.CORRECT | model.STATUS),
+    )
+
+
+def pixel_cycle(start, x):
+    return start + 4 + 4 * x
+
+
+def bist_case(stream, rise, fall, completes, lines):
+    """lines: (name, cycle, first, last) for each planned point, which must lie in
+    [first, last) of the stimulus."""
+    for name, cycle, first, last in lines:
+        if not first <= cycle < last:
+            raise ValueError(f"{name} at cycle {cycle} is outside {first}..{last - 1}")
+    if (fall - rise) % 4:
+        raise ValueError("the request edges must be whole tck periods apart")
+    if completes and fall - rise < BIST_DONE + BIST_READ:
+        raise ValueError("the request falls before the host can read the status")
+    if not completes and fall - rise > BIST_DONE - 100:
+        raise ValueError("the request falls too close to done to abort the run")
+    return {"cycles": stream.cycles, "period": stream.period,
+            "reset": (rise + 4, fall - rise + 2), "reset_free": stream.cycles,
+            "bist": (rise, fall, int(completes))}
+
+
+def case_bist_row():
+    rng = random.Random(901)
+    width, period = 64, 4 * 64 + 72
+    stream = Stream(period)
+    stream.idle(LEAD_IN)
+    stream.blanking(bist_setup())
+    stream.frame(config_scene(width, 16, 3, rng))
+    stream.blanking()
+    stream.blanking()
+    cut = stream.frame(config_scene(width, 24, 3, rng))
+    stream.blanking()
+    stream.blanking()
+    ignored = stream.frame(config_scene(width, 24, 3, rng))
+    stream.blanking()
+    stream.blanking()
+    stream.frame(config_scene(width, 24, 4, rng))
+    for _ in range(TAIL):
+        stream.blanking()
+    stream.idle(RUN_OUT)
+
+    # rise in the pixels of row 10, while the status of the frame before is due;
+    # fall in the blanking of row 5, so that the sav of row 6 starts at v + 8
+    fall = ignored[6] - 8
+    rise = pixel_cycle(cut[10], 29) + 1
+    rise += (fall - rise) % 4
+    return bist_case(stream, rise, fall, False, [
+        ("rise", rise, pixel_cycle(cut[10], 0), pixel_cycle(cut[10], width) - 4),
+        ("fall", fall, pixel_cycle(ignored[5], width) + 4, ignored[6])])
+
+
+def case_bist_blanking():
+    rng = random.Random(902)
+    width, period = 64, 4 * 64 + 72
+    stream = Stream(period)
+    stream.idle(LEAD_IN)
+    stream.blanking(bist_setup())
+    cut = stream.frame(config_scene(width, 24, 3, rng))
+    # a packet in the run, which must be ignored
+    stream.blanking(packet(write_pair(register("CONTROL"), model.SAT_EXCLUDE),
+                           write_pair(register("GAIN_2"), 250)))
+    stream.blanking()
+    stream.frame(config_scene(width, 16, 3, rng))
+    stream.blanking()
+    stream.blanking()
+    ended = stream.frame(config_scene(width, 16, 3, rng))
+    after = stream.blanking()
+    stream.blanking()
+    stream.frame(config_scene(width, 24, 4, rng))
+    for _ in range(TAIL):
+        stream.blanking()
+    stream.idle(RUN_OUT)
+
+    # rise after the eav of row 20, once its output line has ended; fall after the
+    # eav of the last row, so that the blanking sav after it starts at v + 7
+    fall = after - 7
+    rise = cut[20] + period - 16
+    rise += (fall - rise) % 4
+    return bist_case(stream, rise, fall, True, [
+        ("rise", rise, pixel_cycle(cut[20], width) + 4, cut[21] - 4),
+        ("fall", fall, pixel_cycle(ended[15], width) + 4, after)])
+
+
+def case_bist_last_row():
+    rng = random.Random(903)
+    width, period = 64, 4 * 64 + 72
+    stream = Stream(period)
+    stream.idle(LEAD_IN)
+    stream.blanking(bist_setup())
+    cut = stream.frame(config_scene(width, 24, 3, rng))
+    stream.blanking()
+    stream.blanking()
+    stream.frame(config_scene(width, 16, 3, rng))
+    stream.blanking()
+    stream.blanking()
+    ignored = stream.frame(config_scene(width, 24, 3, rng))
+    # a packet after the release, which must be taken
+    stream.blanking(packet(write_pair(register("GAIN_1"), 128),
+                           write_pair(register("AMP_THRESHOLD"), 48)))
+    stream.blanking()
+    stream.frame(config_scene(width, 24, 4, rng))
+    for _ in range(TAIL):
+        stream.blanking()
+    stream.idle(RUN_OUT)
+
+    # rise in the pixels of the last row; fall in the pixels of row 10, late in
+    # the last march element
+    fall = pixel_cycle(ignored[10], 12) + 1
+    rise = pixel_cycle(cut[23], 40) + 2
+    rise += (fall - rise) % 4
+    return bist_case(stream, rise, fall, False, [
+        ("rise", rise, pixel_cycle(cut[23], 0), pixel_cycle(cut[23], width) - 4),
+        ("fall", fall, pixel_cycle(ignored[10], 0), pixel_cycle(ignored[10], width) - 8)])
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -408,6 +543,9 @@ CASES = {
     "reset_pixel": case_reset_pixel,
     "extremes": case_extremes,
     "wide_row": case_wide_row,
+    "bist_row": case_bist_row,
+    "bist_blanking": case_bist_blanking,
+    "bist_last_row": case_bist_last_row,
 }
 
 
@@ -445,7 +583,7 @@ def generate(name, out):
     case = CASES[name]()
     cycles = case["cycles"]
     resets = [case["reset"]] if "reset" in case else []
-    chip = model.run(cycles, resets, ITERATIONS)
+    chip = model.run(cycles, resets, ITERATIONS, bist="bist" in case)
     lines = [line for line in chip.output if line.epoch == chip.epoch]
     items = model.flatten(lines)
 
@@ -473,15 +611,23 @@ def generate(name, out):
     reset_cycle, reset_length = resets[0] if resets else (0, 0)
     info = [len(cycles), len(items), case["period"], len(pixels), ITERATIONS,
             reset_cycle, reset_length, len(before)]
+    info += list(case.get("bist", ()))
     write_lines(os.path.join(folder, "info.hex"), [f"{value:08X}" for value in info])
 
     elapsed = time.time() - started
     statuses = [line for line in lines
                 if any(byte == model.STATUS_HEADER and kind == model.SYNC
                        for kind, byte, _ in line.items[4:5])]
+    if "bist" in case and (not statuses or statuses[0].items[5][1] & 0x7F != 1):
+        raise RuntimeError(f"{name}: no status of frame 1 after the release")
     print(f"{name}: {len(cycles)} cycles, {len(items)} bytes, {len(pixels)} results, "
           f"{unspecified} unspecified, {len(statuses)} status packets, "
           f"{len(before)} bytes before reset, {elapsed:.1f} s")
+    if "bist" in case:
+        rise, fall, completes = case["bist"]
+        print(f"    request from cycle {rise} to {fall}, {fall - rise} clocks, "
+              f"{'completed' if completes else 'aborted'}; datapath reset at {reset_cycle} "
+              f"for {reset_length} clocks")
     print(f"    {summary(items)}")
     for line in statuses:
         status = [byte & 0x7F for _, byte, _ in line.items[5:11]]
