@@ -176,6 +176,10 @@ module felsite_tb;
   int reset_cycle = -1;
   int reset_length = 0;
   int before_lines_end = 0;
+  // a bist case holds the datapath reset of a request from bist_rise to bist_fall
+  int bist_rise = -1;
+  int bist_fall = -1;
+  bit bist_completes = 1'b0;
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -220,8 +224,8 @@ module felsite_tb;
     pixels_count = 0;
     while (pixels_count < PIXELS_DEPTH && pixels_mem[pixels_count] != '1) pixels_count++;
 
-    if (info_count != 8) begin
-      fail($sformatf("%s/info.hex has %0d numbers, not 8", dir, info_count));
+    if (info_count != 8 && info_count != 11) begin
+      fail($sformatf("%s/info.hex has %0d numbers, not 8 or 11", dir, info_count));
       finish_run();
       return;
     end
@@ -276,8 +280,22 @@ module felsite_tb;
             before_mem[i + 3][11:8] == 4'd0 && !before_mem[i + 3][4]) before_lines_end = i;
     end
 
+    bist_rise = -1;
+    bist_fall = -1;
+    bist_completes = 1'b0;
+    if (info_count == 11) begin
+      bist_rise = info_mem[8];
+      bist_fall = info_mem[9];
+      bist_completes = info_mem[10][0];
+      if (reset_cycle != bist_rise + 4 || reset_length != bist_fall - bist_rise + 2)
+        fail($sformatf("%s holds the datapath from cycle %0d for %0d clocks, a request from %0d to %0d gives %0d for %0d",
+                       dir, reset_cycle, reset_length, bist_rise, bist_fall, bist_rise + 4, bist_fall - bist_rise + 2));
+      if ((bist_fall - bist_rise) % 4 != 0) fail($sformatf("%s plans request edges that are not whole tck periods apart", dir));
+    end
+
     note($sformatf("case %s: %0d cycles, %0d bytes, %0d results, line period %0d, %0d CORDIC iterations%s",
                    name, stimulus_count, expected_count, pixels_count, line_period, info_mem[4],
+                   bist_rise >= 0 ? $sformatf(", request from cycle %0d to %0d", bist_rise, bist_fall) :
                    reset_cycle >= 0 ? $sformatf(", rst_n low at cycle %0d for %0d clocks", reset_cycle, reset_length) : ""));
     if (error_count != 0) begin
       finish_run();
@@ -290,6 +308,7 @@ module felsite_tb;
   logic [15:0] decode_beats [3];
   int decode_cycles [3];
   int release_edge = 0;
+  bit release_sharp = 1'b0;
   int stream_base = 0;
   int design_delay = -1;
   bit delay_check = 1'b0;
@@ -308,9 +327,10 @@ module felsite_tb;
     if (!valid) return;
     if (decode_count >= 3 && decode_beats[0] == 16'hFFFF && decode_beats[1] == 16'h0000 && decode_beats[2] == 16'h0000 &&
         data[15:8] == data[7:0] && code_ok(data[7:0]) && !data[4]) begin
-      // a line that starts within two edges of a release may or may not count
-      if (decode_cycles[0] < release_edge + 2) delay_check = 1'b0;
-      else input_savs.push_back(cycle);
+      // a line that starts within two edges of a reset's release may or may not
+      // count; after bist the first one taken must start at the second edge
+      if (decode_cycles[0] >= release_edge + 2) input_savs.push_back(cycle);
+      else if (!release_sharp) delay_check = 1'b0;
     end
     decode_beats[0] = decode_beats[1];
     decode_beats[1] = decode_beats[2];
@@ -486,12 +506,13 @@ module felsite_tb;
   end
 
   // segments of the output stream
-  function automatic void open_segment(input int release_at);
+  function automatic void open_segment(input int release_at, input bit sharp = 1'b0);
     parser_restart();
     input_savs.delete();
     sav_delay = -1;
     delay_check = 1'b1;
     release_edge = release_at;
+    release_sharp = sharp;
     decode_count = 0;
     decode_on = 1'b1;
     stream_mode = 1;
@@ -553,20 +574,21 @@ module felsite_tb;
   endfunction
 
   // every line of the reset-free run but the last must be complete, the last may be cut
-  function automatic void compare_before(input int first, input int last, input int base);
+  function automatic void compare_before(input int first, input int last, input int base,
+                                        input string what = "before the reset");
     int count;
     count = last - first;
     if (count < before_lines_end || count > before_count) begin
-      fail($sformatf("before the reset: %0d bytes received, the reset-free run gives %0d to %0d", count,
+      fail($sformatf("%s: %0d bytes received, the reset-free run gives %0d to %0d", what, count,
                      before_lines_end, before_count));
     end
     for (int i = 0; i < count && i < before_count; i++)
       if (before_mem[i][11:8] != 4'd3 && received[first + i].value !== before_mem[i][7:0]) begin
-        fail($sformatf("before the reset: byte %0d at cycle %0d is %02h, the reset-free run gives %02h", i,
+        fail($sformatf("%s: byte %0d at cycle %0d is %02h, the reset-free run gives %02h", what, i,
                        received[first + i].cycle - base, received[first + i].value, before_mem[i][7:0]));
         return;
       end
-    note($sformatf("before the reset: %0d of %0d bytes received and matching", count, before_count));
+    note($sformatf("%s: %0d of %0d bytes received and matching", what, count, before_count));
   endfunction
 
   // stimulus playback
@@ -1135,6 +1157,135 @@ module felsite_tb;
     play_case(1'b0);
   endtask
 
+  // stays in Run-Test/Idle until the tck edge at pixel edge target
+  task automatic idle_until(input int target, input string what);
+    logic unused;
+    if (edge_count > target - 4) begin
+      fail($sformatf("%s: the host reaches Run-Test/Idle at edge %0d, too late for the scan due at %0d", what,
+                     edge_count, target));
+      return;
+    end
+    while (edge_count < target) tck_cycle(1'b0, 1'b0, unused);
+    if (edge_count != target) fail($sformatf("%s: tck rises at edge %0d, not at %0d", what, edge_count, target));
+  endtask
+
+  // the host side of a bist case: the request rises and falls at the planned edges,
+  // and a run that completes is read before the request falls
+  task automatic bist_host(input int base, input logic [14:0] good);
+    logic [63:0] unused;
+    logic [14:0] status;
+    logic [14:0] expected;
+    int rise_edge;
+    int fall_edge;
+    int idle_edge;
+    int done_edge;
+    rise_edge = base + bist_rise;
+    fall_edge = base + bist_fall;
+
+    // the update is the sixth tck edge of the scan, 24 pixel edges on
+    idle_until(rise_edge - 24, "request rise");
+    scan_dr(1, 64'h1, unused);
+    if (update_edge != rise_edge) fail($sformatf("request rose at edge %0d, the case plans %0d", update_edge, rise_edge));
+    if (bist_completes) begin
+      scan_ir(IR_MBIST_STATUS);
+      poll_done(rise_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+      check_bist_time(rise_edge, idle_edge, done_edge, {case_name, " run"});
+      read_status(status);
+      if (status !== good) fail($sformatf("%s: status after the run reads %s", case_name, status_text(status)));
+    end else begin
+      read_status(status);
+      if (status !== 15'h0) fail($sformatf("%s: status during the run reads %s", case_name, status_text(status)));
+    end
+
+    scan_ir(IR_MBIST_CTRL);
+    idle_until(fall_edge - 24, "request fall");
+    scan_dr(1, 64'h0, unused);
+    if (update_edge != fall_edge) fail($sformatf("request fell at edge %0d, the case plans %0d", update_edge, fall_edge));
+    read_status(status);
+    expected = bist_completes ? good : 15'h0;
+    if (status !== expected)
+      fail($sformatf("%s: status after the request fell reads %s, expected %s", case_name, status_text(status),
+                     status_text(expected)));
+    note($sformatf("%s: request from edge %0d to %0d, %0d clocks, status %s", case_name, rise_edge - base,
+                   fall_edge - base, fall_edge - rise_edge, status_text(status)));
+  endtask
+
+  // bist case, streamed through the request
+  task automatic play_bist_case(input string name);
+    logic [14:0] good;
+    int base;
+    int first;
+    int after_first;
+    int phase;
+    int last;
+    good = 15'h7FFF;
+    case_name = name;
+    load_case(case_name);
+    if (finished) return;
+    if (bist_rise < 0) begin
+      fail($sformatf("case %s plans no bist request", case_name));
+      return;
+    end
+    streaming = 1'b1;
+    allow(longint'(stimulus_count) + 4 * line_period + 4096);
+
+    // tck rises at every fourth pixel edge, so the case starts on the phase that
+    // puts a tck edge at U - 24
+    scan_ir(IR_MBIST_CTRL);
+    phase = edge_count % 4;
+    @(negedge pix_in_clk);
+    while ((edge_count + 1 + bist_rise - phase) % 4 != 0) @(negedge pix_in_clk);
+    base = edge_count + 1;
+    stream_base = base;
+    first = received.size();
+    after_first = first;
+    open_segment(base);
+    fork
+      for (int k = 0; k < stimulus_count; k++) begin
+        if (k != 0) @(negedge pix_in_clk);
+        // the byte that the host takes at U + 4 is judged after this
+        if (k == reset_cycle) begin
+          close_segment(1'b1);
+          compare_before(first, received.size(), base, {case_name, " before the run"});
+          if (received.size() > first) begin
+            last = received[received.size() - 1].cycle - base - bist_rise;
+            note($sformatf("%s: the last byte before the run taken at U %s %0d", case_name, last < 0 ? "-" : "+",
+                           last < 0 ? -last : last));
+          end
+          stream_mode = 0;
+        end
+        if (k == reset_cycle + reset_length) begin
+          after_first = received.size();
+          open_segment(base + k, 1'b1);
+        end
+        drive_beat(stimulus_mem[k][16], stimulus_mem[k][15:0]);
+      end
+      bist_host(base, good);
+    join
+    @(negedge pix_in_clk);
+    drive_beat(1'b0, 16'h0000);
+    repeat (2 * line_period + 256) @(negedge pix_in_clk);
+    close_segment(1'b0);
+    stream_mode = 0;
+    compare_stream(after_first, received.size(), base, {case_name, " after the release"});
+  endtask
+
+  task automatic bist_in_frame();
+    if (test_name == "bist_in_frame" && case_name != test_name) begin
+      play_bist_case(case_name);
+      return;
+    end
+    play_bist_case("bist_row");
+    play_bist_case("bist_blanking");
+    play_bist_case("bist_last_row");
+  endtask
+
+  task automatic test_bist_in_frame();
+    release_pixel_reset();
+    first_access_idcode("after trst_n");
+    bist_in_frame();
+  endtask
+
   task automatic test_mbist(input bit faulty);
     logic [14:0] status;
     logic [14:0] good;
@@ -1249,6 +1400,7 @@ module felsite_tb;
 
     request_in_frame();
     sweep_request_reset(good);
+    bist_in_frame();
   endtask
 
   task automatic test_bist_crossing();
@@ -1533,6 +1685,7 @@ module felsite_tb;
       "mbist": test_mbist(1'b0);
       "mbist_fault": test_mbist(1'b1);
       "bist_crossing": test_bist_crossing();
+      "bist_in_frame": test_bist_in_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
