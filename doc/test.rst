@@ -208,7 +208,8 @@ clock edge (102.5 us at 100 MHz).
    * - bist_active, bist_sel
      - out
      - High from the start of a run until the request falls. The functional
-       datapath is held in reset while bist_active is high.
+       datapath (receiver, configuration registers, pass one, smoother,
+       pass two and formatter) is held in reset while bist_active is high.
    * - bist_req, bist_we, bist_addr, bist_data, bist_compare, bist_clear
      - out
      - Broadcast bus, registered
@@ -241,10 +242,11 @@ request rises. At the end, done rises and pass[i] is set only for a wrapper
 whose fail flag is low, so pass is 0 in reset, during a run and after any
 reset. When the synchronized request falls, done and pass return to 0 at the
 third edge after the request fell, and bist_active falls two clocks later,
-once no BIST read is left in a wrapper. The functional datapath then resumes,
-and its receiver waits for the next frame start. A request that falls during
-a run aborts it. After a pixel reset with the request still high, a new run
-starts from the beginning.
+once no BIST read is left in a wrapper. The functional datapath leaves reset
+two edges later, through its own reset synchronizer, and its receiver waits
+for the next frame start. A request that falls during a run aborts it. After
+a pixel reset with the request still high, a new run starts from the
+beginning.
 
 JTAG TAP
 --------

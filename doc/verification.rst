@@ -44,7 +44,8 @@ models in ``tests/models`` take the place of the kit's, because the runs
    * - ``+case=NAME``
      - the run's name
      - case played; ``extremes`` for ``reset_tap`` and ``mbist``, ``config``
-       for ``reset_both``, ``wide_row`` for ``jtag``
+       for ``reset_both``, ``wide_row`` for ``jtag``. ``bist_in_frame``
+       plays its three cases unless one is named
    * - ``+cases=DIR``
      - ``tests/cases``
      - folder of the cases
@@ -121,20 +122,26 @@ against ``info.hex``, so a missing, short or long file fails the run.
      - each kind 2 byte in order
      - 8 hex digits, the stimulus cycle of that pixel's last input beat
    * - ``info.hex``
-     - each of 8 numbers
+     - each of 8 numbers, 11 in a BIST case
      - 8 hex digits: stimulus cycles, expected bytes, line period, results,
        CORDIC iterations, reset cycle, reset length (0 for no reset), lines
-       of ``expected_before.hex``
+       of ``expected_before.hex``. A BIST case adds the cycles sampled at
+       the edges ``U`` and ``V`` of the request's rise and fall, and 1 if
+       the run completes before the fall, else 0
    * - ``expected_before.hex``
      - each byte that a reset-free run sends in the lines that start before
        the reset
-     - as ``expected.hex``, reset cases only
+     - as ``expected.hex``, reset and BIST cases only
 
 Bytes of kind 3 are counted and parsed but not compared. In a reset case
 ``expected.hex`` holds the bytes after the reset, and the bytes sent before
 it must match ``expected_before.hex`` from its start. The reset may cut the
 last of those lines, so the bytes sent before it must reach at least the
-start of that line and may stop anywhere inside it.
+start of that line and may stop anywhere inside it. In a BIST case the reset
+is the datapath reset of the request, from the cycle after ``U + 3`` for
+``V - U + 2`` clocks (see `Resets and crossings`_), and the model's memories
+read as unwritten after it, because BIST overwrites every SRAM. The
+generator refuses a case with a result that would read them.
 
 Cases
 -----
@@ -185,6 +192,28 @@ that the last line of a case is replayed, and 256 idle clocks.
      - 64 x 24, 656 x 16 and 64 x 16, period 2,696
      - a frame, one blanking line, a rejected frame of 656 pixels a row,
        one blanking line and a frame that is processed normally
+   * - ``bist_row``
+     - 64 x 16 and 64 x 24, period 328
+     - frames of 16, 24, 24 and 24 rows. The request rises in the pixels of
+       row 10 of the second frame, while the status of the first is still
+       due, and falls 7,084 clocks later in the blanking of row 5 of the
+       third, so that the SAV of row 6 starts at ``V + 8`` and is the first
+       taken. The run is aborted
+   * - ``bist_blanking``
+     - 64 x 16 and 64 x 24, period 328
+     - frames of 24, 16, 16 and 24 rows, and in the run a packet that would
+       clear ``CONTROL``. The request rises after the EAV of row 20 of the
+       first frame, once its output line has ended, and falls 12,800 clocks
+       later after the EAV of the last row of the third, so that the
+       blanking SAV after it starts at ``V + 7`` and is ignored. The run
+       completes and its status is read before the fall
+   * - ``bist_last_row``
+     - 64 x 16 and 64 x 24, period 328
+     - frames of 24, 16, 24 and 24 rows, and after the release a packet that
+       writes ``GAIN_1`` and ``AMP_THRESHOLD``. The request rises in the
+       pixels of the last row of the first frame and falls 10,052 clocks
+       later in the pixels of row 10 of the third, which aborts the run in
+       its last march element
 
 In ``wide_row`` the rejected frame's row 0 comes six lines before the
 smoother computes field row 2 of the first frame, in line 31 counted from
@@ -192,6 +221,12 @@ that frame's row 0. The row takes tile row index 3, so its columns 80 and 81
 would fall at the entries ``(s mod 3) * 80 + c`` of tile row 1 if they were
 taken in, and rows 16 to 23 of the first frame would change. The line period
 is ``4 W + 72`` for the wide rows.
+
+Each BIST case starts with a packet that sets every register away from its
+reset value, and its sensor bus streams on through the request. The last
+frame is the first to start after the release, so it must come out on the
+reset values of the registers, apart from what a packet after the release
+writes, with frame count 1 in its status.
 
 Runs
 ----
@@ -257,7 +292,16 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
        the status, and the case played and compared. Then the case again,
        with a request whose update falls while the host takes the results
        of row 8 (see `Resets and crossings`_), and the ``rst_n`` sweep of
-       the request transfer
+       the request transfer. Then the cases of ``bist_in_frame``
+   * - ``+test=bist_in_frame``
+     - the BIST cases, each streamed while the host updates the request at
+       the edges ``U`` and ``V`` that ``info.hex`` plans: the bytes taken up
+       to ``U + 3`` against the reset-free run, cut anywhere, no byte from
+       ``U + 4`` until the release and every byte after it against
+       ``expected.hex``. The completed run must load all 14 pass flags in
+       time and keep them after the fall, and the aborted ones leave the
+       status at 0. The run is a part of ``mbist`` and is not listed on its
+       own
    * - ``+test=mbist_fault +sram_fault=...``
      - one run with a stuck bit: the load time and exactly that macro's pass
        flag at 0, kept after the request falls. Then a second run with no
@@ -293,7 +337,7 @@ shows that the controller waits for the last compare.
    +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
    +test=bist_crossing +sram_fault=u_field.u_macro
 
-Together they simulate about 1,330,000 pixel clocks, of which ``reset_tap``,
+Together they simulate about 1,440,000 pixel clocks, of which ``reset_tap``,
 ``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 925,000.
 
 BIST timing
@@ -336,6 +380,14 @@ run starts at ``U + 3``. Done rises at edge ``D`` and is sampled by ``tck``
 one pixel clock later, then again 4 clocks later, and the status is loaded 9
 clocks after ``D``. An offset ``n`` below means a reset that falls at the
 falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
+
+The datapath is held in reset from just after edge ``U + 3``, so the beat
+sampled there is the last one taken. When the request falls at the ``tck``
+edge after pixel edge ``V``, done and pass fall at ``V + 3`` and
+bist_active at ``V + 5``, and the datapath leaves reset after ``V + 7``.
+The first beat taken is sampled at ``V + 8``, and a line is taken only if
+its SAV starts there or later. To the model this is a reset at the cycle
+sampled at ``U + 4`` that lasts ``V - U + 2`` clocks.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +455,13 @@ falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
        three ``tck`` edges that sample done and load the status, and after
        the load. Status 0 and ``MBIST_CTRL`` 0 after the reset, then a full
        run that must load all 14 pass flags in time
+   * - BIST request while a frame streams in
+     - ``mbist`` (``bist_in_frame``)
+     - a rise in the pixels of a row, in horizontal blanking and in the last
+       row of a frame, and a fall in each of these, one with the SAV after
+       it at ``V + 8`` and one at ``V + 7``. The bytes before ``U + 4``,
+       none until the release, every byte after it, and the status of one
+       completed and two aborted runs
    * - ``pix_out_clk``
      - every run
      - not a crossing: ``pix_out_clk`` is ``pix_clk`` forwarded in function
@@ -411,7 +470,22 @@ falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
 
 The request sweep of ``mbist`` and the ``trst_n`` sweeps of ``reset_tap``
 take 75,000 and 150,000 pixel clocks, because each cut is followed by a BIST
-run of 10,247 clocks.
+run of 10,247 clocks. The BIST cases add 111,000 pixel clocks to ``mbist``.
+On the final netlist of release 1.0, with zero delay, ``bist_in_frame``
+passed from three random starts and from all ones in 58 to 61 s each, and
+``mbist`` from one random start and from all ones in 128 and 122 s.
+
+``bist_in_frame`` fails on copies of the RTL whose BIST controller drops
+bist_active one clock early (``bist_blanking`` takes the SAV at ``V + 7``,
+which gives an output line without an input line and 8 bytes too many),
+whose configuration registers are reset by ``rst_n`` alone (the last frame
+of ``bist_row`` differs from byte 292 on), or whose formatter is reset by
+``rst_n`` alone (three bytes at ``U + 4`` to ``U + 6`` in ``bist_row``). It
+also fails on a ``bist_blanking`` whose expected bytes assume the release
+two clocks earlier, and on one wrong byte in ``expected.hex`` or in
+``expected_before.hex``. The generator refuses a case when the model keeps
+the lines from before the cut, whose replays then read the unwritten
+memories.
 
 On a copy of the RTL whose TAP keeps the status register through ``trst_n``,
 ``reset_tap`` fails at offset 9 of the status sweep, while ``jtag`` and
@@ -537,9 +611,6 @@ Not checked
 - Every reset changes at a falling edge of ``pix_in_clk`` or ``tck``, at
   least 2 ns from a rising edge of either clock, so a release close to an
   edge, where a synchronizer may take one clock more, is not simulated.
-- A request that falls while a frame streams in is not checked. Every
-  request in the bench falls with the sensor bus idle, and the receiver's
-  wait for the next frame start is seen only from an idle bus.
 - A reset by ``tms`` during a BIST run is not checked. ``mbist`` makes it
   only after the run has loaded the status.
 - In the ``trst_n`` sweeps of ``reset_tap`` the run that follows a cut of
