@@ -114,9 +114,9 @@ stamps and manifest stay in its own folder.
 - The status packet of a frame is replaced by the next frame's when that frame
   ends within 16 lines, which only a frame of fewer than 16 rows (one that
   breaks the raster rules) can do.
-- Not covered by any bench run: resets released close to a clock edge, a
-  BIST request that falls while a frame is streaming in, and a TAP reset by
-  `tms` in the middle of a BIST run (listed in doc/verification.rst).
+- Not covered by any bench run: resets released close to a clock edge and a
+  TAP reset by `tms` in the middle of a BIST run (listed in
+  doc/verification.rst).
 - The hand-off Liberty views carry no on-chip variation and no arcs for the
   scan ports, and the SPEF's values are not checked (doc/integration.rst).
 - Sign-off's reading of a DEF leaves out the pad and bond-pad abstracts outside
