@@ -21,6 +21,18 @@ module felsite_tb;
   // the three tck edges that sample done and load the status, and after the load
   localparam int TAP_DONE_OFFSETS [7] = '{-1, 0, 1, 4, 5, 8, 9};
 
+  // resets by tms in the march, in pixel clocks from the update to the tck edge that
+  // clears the request, and the one made from a status shift
+  localparam int TMS_MARCH_OFFSETS [3] = '{5000, 9844, 20};
+  localparam int TMS_MARCH_SHIFT = 0;
+
+  // the same from the edge at which done rises, for the tck edge before the first
+  // sample of done, the two samples, the status load and the edge after it
+  localparam int TMS_DONE_OFFSETS [5] = '{-3, 1, 5, 9, 13};
+
+  // status bits shifted out before the reset, the first with the request still high
+  localparam int TMS_STATUS_BITS [2] = '{7, 14};
+
   localparam int LATENCY_LIMIT = 64;
   localparam real CLOCKS_PER_PIXEL_LIMIT = 4.0;
 
@@ -1391,6 +1403,162 @@ module felsite_tb;
     end
   endtask
 
+  // Plans the five edges with tms high from Run-Test/Idle, or from Shift-DR after
+  // shift_bits bits of the loaded instruction, so that the request is cleared at the
+  // tck edge after pixel edge clear_at. The edge actually found is the first at which
+  // the bench's tap model is in Test-Logic-Reset.
+  task automatic tms_reset_at(input int clear_at, input int shift_bits, output int clear_edge,
+                              output logic [63:0] shifted);
+    tap_state_t state;
+    int start;
+    logic unused;
+    shifted = '0;
+    clear_edge = -1;
+    start = clear_at - 4 * (shift_bits < 0 ? 4 : 9 + shift_bits);
+    if (edge_count >= start)
+      fail($sformatf("reset by tms planned from edge %0d, but the bench is already at %0d", start, edge_count));
+    wait (edge_count >= start);
+    @(posedge tck);
+
+    if (shift_bits >= 0) begin
+      tck_cycle(1'b1, 1'b0, unused);
+      tck_cycle(1'b0, 1'b0, unused);
+      tck_cycle(1'b0, 1'b0, unused);
+      for (int i = 0; i < shift_bits; i++) tck_cycle(1'b0, 1'b0, shifted[i]);
+    end
+
+    fork
+      tap_reset_by_tms();
+      repeat (6) begin
+        @(negedge tck);
+        #(tck_period / 4.0);
+        state = tap_state;
+        @(posedge tck);
+        if (clear_edge < 0 && state == TEST_LOGIC_RESET) clear_edge = edge_count;
+      end
+    join
+    if (clear_edge != clear_at)
+      fail($sformatf("reset by tms reached Test-Logic-Reset at edge %0d, the bench planned %0d", clear_edge, clear_at));
+  endtask
+
+  // IDCODE, a cleared request and the status, at once and after the cut run would
+  // have loaded its status
+  task automatic check_tms_reset(input string what, input logic [14:0] expected, input int request_edge,
+                                 input bit play);
+    logic [14:0] status;
+    read_idcode({"after ", what});
+    check_request(1'b0, {"after ", what});
+    read_status(status);
+    if (status !== expected)
+      fail($sformatf("status after %s reads %s, expected %s", what, status_text(status), status_text(expected)));
+    note($sformatf("%s: status %s", what, status_text(status)));
+
+    if (play) begin
+      repeat (16) @(negedge pix_in_clk);
+      play_case(1'b0);
+    end
+    wait (edge_count >= request_edge + BIST_DONE_EDGE + STATUS_LOAD_EDGES + BIST_LATE_MARGIN);
+    read_status(status);
+    if (status !== expected)
+      fail($sformatf("status reads %s after the run cut by %s would have ended, expected %s", status_text(status), what,
+                     status_text(expected)));
+  endtask
+
+  task automatic full_bist_run(input string what, input bit keep_request, output int request_edge);
+    logic [14:0] status;
+    int idle_edge;
+    int done_edge;
+    int unused;
+    allow(BIST_DONE_EDGE + 2000);
+    set_request(1'b1, request_edge);
+    scan_ir(IR_MBIST_STATUS);
+    poll_done(request_edge + BIST_DONE_EDGE + 400, idle_edge, done_edge);
+    check_bist_time(request_edge, idle_edge, done_edge, what);
+    read_status(status);
+    if (status !== 15'h7FFF) fail($sformatf("%s gives %s", what, status_text(status)));
+    if (!keep_request) set_request(1'b0, unused);
+  endtask
+
+  // reset by tms in the march, while done crosses and while the status is shifted out,
+  // each group followed by the case and a full run
+  task automatic tms_reset_in_bist();
+    logic [63:0] shifted;
+    logic [14:0] status;
+    logic [14:0] expected;
+    int request_edge;
+    int done_at;
+    int clear_edge;
+    int done_edges [3];
+    int shift_bits;
+    string what;
+    string where;
+
+    // march
+    for (int i = 0; i < 3; i++) begin
+      allow(BIST_DONE_EDGE + 4000);
+      set_request(1'b1, request_edge);
+      if (TMS_MARCH_OFFSETS[i] > 400) begin
+        read_status(status);
+        if (status !== 15'h0) fail($sformatf("status after a new request reads %s", status_text(status)));
+      end
+      shift_bits = i == TMS_MARCH_SHIFT ? 7 : -1;
+      what = $sformatf("reset by tms %0d clocks into the run", TMS_MARCH_OFFSETS[i]);
+      if (shift_bits >= 0) what = {what, " in a status shift"};
+      tms_reset_at(request_edge + TMS_MARCH_OFFSETS[i], shift_bits, clear_edge, shifted);
+      if (shift_bits > 0 && shifted[6:0] !== 7'h0)
+        fail($sformatf("status shifted out in the run reads %b before the reset", shifted[6:0]));
+      // the case takes longer than the rest of the run
+      check_tms_reset(what, 15'h0, request_edge, i == 2);
+    end
+    full_bist_run("run after the resets by tms in the march", 1'b0, request_edge);
+
+    // done crossing, the status loaded only if the request is still high at the load edge
+    for (int i = 0; i < 5; i++) begin
+      allow(BIST_DONE_EDGE + 4000);
+      set_request(1'b1, request_edge);
+      read_status(status);
+      if (status !== 15'h0) fail($sformatf("status after a new request reads %s", status_text(status)));
+      done_at = request_edge + BIST_DONE_EDGE;
+      fork
+        tms_reset_at(done_at + TMS_DONE_OFFSETS[i], -1, clear_edge, shifted);
+        begin
+          wait (edge_count >= done_at);
+          for (int k = 0; k < 3; k++) begin
+            @(posedge tck);
+            done_edges[k] = edge_count;
+          end
+        end
+      join
+      if (clear_edge < done_edges[0]) where = "before the first sample of done";
+      else if (clear_edge == done_edges[0]) where = "at the first sample of done";
+      else if (clear_edge == done_edges[1]) where = "at the second sample of done";
+      else if (clear_edge == done_edges[2]) where = "at the status load";
+      else where = "after the status load";
+      expected = done_edges[2] <= clear_edge ? 15'h7FFF : 15'h0;
+      what = $sformatf("reset by tms %0d clocks after done, %s", clear_edge - done_at, where);
+      check_tms_reset(what, expected, request_edge, 1'b0);
+    end
+    repeat (16) @(negedge pix_in_clk);
+    play_case(1'b0);
+
+    // status shift, the run loaded before the first reset and kept through both
+    full_bist_run("run after the resets by tms while done crosses", 1'b1, request_edge);
+    for (int i = 0; i < 2; i++) begin
+      shift_bits = TMS_STATUS_BITS[i];
+      what = $sformatf("reset by tms %0d bits into a status shift", shift_bits);
+      scan_ir(IR_MBIST_STATUS);
+      tms_reset_at(edge_count + 4 + 4 * (9 + shift_bits), shift_bits, clear_edge, shifted);
+      for (int k = 0; k < shift_bits; k++)
+        if (shifted[k] !== 1'b1) begin
+          fail($sformatf("status shifted out before the %s reads %b in its first %0d bits", what, shifted[14:0],
+                         shift_bits));
+          break;
+        end
+      check_tms_reset(what, 15'h7FFF, request_edge, i == 1);
+    end
+    full_bist_run("run after the resets by tms in a status shift", 1'b0, request_edge);
+  endtask
+
   task automatic test_reset_tap();
     logic [63:0] out;
     logic [14:0] status;
@@ -1438,7 +1606,16 @@ module felsite_tb;
     read_status(status);
     if (status !== 15'h0) fail($sformatf("the run went on after trst_n: status %s", status_text(status)));
     sweep_tap_reset();
+    tms_reset_in_bist();
     play_case(1'b0);
+  endtask
+
+  task automatic test_tms_in_bist();
+    load_case(case_name);
+    if (finished) return;
+    release_pixel_reset();
+    first_access_idcode("after trst_n");
+    tms_reset_in_bist();
   endtask
 
   task automatic random_jtag(input int cycles);
@@ -1517,7 +1694,7 @@ module felsite_tb;
     end
     void'($value$plusargs("cases=%s", cases_dir));
     case (test_name)
-      "reset_tap", "mbist": case_name = "extremes";
+      "reset_tap", "tms_in_bist", "mbist": case_name = "extremes";
       "reset_both": case_name = "config";
       "jtag": case_name = "wide_row";
       default: case_name = test_name;
@@ -1528,6 +1705,7 @@ module felsite_tb;
     case (test_name)
       "workload", "config", "edge_480", "edge_472", "errors", "extremes", "reset_pixel": test_stream();
       "reset_tap": test_reset_tap();
+      "tms_in_bist": test_tms_in_bist();
       "reset_both": test_reset_both();
       "jtag": test_jtag();
       "mbist": test_mbist(1'b0);
