@@ -43,8 +43,8 @@ models in ``tests/models`` take the place of the kit's, because the runs
      - the run, see `Runs`_
    * - ``+case=NAME``
      - the run's name
-     - case played; ``extremes`` for ``reset_tap`` and ``mbist``, ``config``
-       for ``reset_both``, ``wide_row`` for ``jtag``
+     - case played; ``extremes`` for ``reset_tap``, ``tms_in_bist`` and
+       ``mbist``, ``config`` for ``reset_both``, ``wide_row`` for ``jtag``
    * - ``+cases=DIR``
      - ``tests/cases``
      - folder of the cases
@@ -227,9 +227,10 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
        first rising edge allowed and the status register is cleared. Then
        ``trst_n``
        3,000 clocks into a BIST run: status 0 right after and after the time
-       the run would have ended. Then the ``trst_n`` sweep of `Resets and
-       crossings`_, and the case played again without ``rst_n``, which shows
-       that the datapath was released
+       the run would have ended. Then the ``trst_n`` sweep and the resets by
+       ``tms`` of `Resets and crossings`_ (the latter also alone as
+       ``+test=tms_in_bist``), and the case played again without ``rst_n``,
+       which shows that the datapath was released
    * - ``+test=reset_both +seed=N``
      - 2,000 to 20,000 clocks of random beats, case fragments and random
        ``tms`` and ``tdi``, with a BIST request in half the seeds, then both
@@ -293,8 +294,8 @@ shows that the controller waits for the last compare.
    +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
    +test=bist_crossing +sram_fault=u_field.u_macro
 
-Together they simulate about 1,330,000 pixel clocks, of which ``reset_tap``,
-``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 925,000.
+Together they simulate about 1,480,000 pixel clocks, of which ``reset_tap``,
+``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 1,070,000.
 
 BIST timing
 -----------
@@ -403,6 +404,19 @@ falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
        three ``tck`` edges that sample done and load the status, and after
        the load. Status 0 and ``MBIST_CTRL`` 0 after the reset, then a full
        run that must load all 14 pass flags in time
+   * - reset by ``tms`` in a BIST run
+     - ``reset_tap``
+     - the ``tck`` edge that clears the request 20, 5,000 (from a status
+       shift) and 9,844 clocks after ``U``, and 3 clocks before ``D`` and 1,
+       5, 9 and 13 after it, which is before, at and after each of the three
+       ``tck`` edges that sample done and load the status. Then, after a
+       load, 7 bits (request high) and 14 bits into a status shift. After
+       each reset IDCODE is read and ``MBIST_CTRL`` must capture 0. The status
+       must be 0 in the march, the full result where the load edge comes no
+       later than the clear and 0 otherwise, and the loaded result after a
+       shift, also when read again after the cut run would have loaded it.
+       Each group ends with the case and a full run that must load all 14
+       pass flags in time
    * - ``pix_out_clk``
      - every run
      - not a crossing: ``pix_out_clk`` is ``pix_clk`` forwarded in function
@@ -411,12 +425,18 @@ falling edge of ``pix_in_clk`` after edge ``U + n`` or ``D + n``.
 
 The request sweep of ``mbist`` and the ``trst_n`` sweeps of ``reset_tap``
 take 75,000 and 150,000 pixel clocks, because each cut is followed by a BIST
-run of 10,247 clocks.
+run of 10,247 clocks. The resets by ``tms`` take 145,000 in eleven BIST runs
+and three plays of the case.
 
 On a copy of the RTL whose TAP keeps the status register through ``trst_n``,
 ``reset_tap`` fails at offset 9 of the status sweep, while ``jtag`` and
 ``reset_both`` still pass. No earlier run read the status after a
-``trst_n`` that followed a load.
+``trst_n`` that followed a load. ``tms_in_bist`` fails on a TAP whose
+Test-Logic-Reset leaves the request (``MBIST_CTRL`` captures 1 after every
+reset, and the status loads at ``D - 3``, ``D + 1`` and ``D + 5``), on one
+that loads the status without the request (done without pass flags at
+``D + 1`` and ``D + 5``) and on one that clears the request one edge early
+(status 0 at ``D + 9``).
 
 With these runs in place, all twelve pass in sign-off's bench check on the
 RTL, and all 96 runs of its gatesim check (each run from three random
@@ -426,6 +446,11 @@ coverage and mutants over the same runs. On the final netlist
 ``reset_tap`` took 84 s, ``mbist`` 54 s and ``reset_pixel`` 30 s in an
 earlier gatesim run of these benches. ``make bench`` in the project's own
 simulator was not run again.
+
+The resets by ``tms`` were added to ``reset_tap`` after run f6, and no
+sign-off has run with them. ``reset_tap`` with them passes on the RTL
+(331,877 clocks) and on the final netlist of run f6 from a random start and
+from all ones (170 s each), and so does ``tms_in_bist`` alone.
 
 Checks
 ------
@@ -540,8 +565,9 @@ Not checked
 - A request that falls while a frame streams in is not checked. Every
   request in the bench falls with the sensor bus idle, and the receiver's
   wait for the next frame start is seen only from an idle bus.
-- A reset by ``tms`` during a BIST run is not checked. ``mbist`` makes it
-  only after the run has loaded the status.
+- The case played after a BIST run is ``extremes``, which writes every
+  register before its frame and sends no status packet, so the reset of the
+  registers and of the frame count by a BIST run is not seen at the pins.
 - In the ``trst_n`` sweeps of ``reset_tap`` the run that follows a cut of
   the request transfer is itself cut in its status transfer, so it shows
   only that no done comes early. The full run after it shows that the
