@@ -43,9 +43,10 @@ models in ``tests/models`` take the place of the kit's, because the runs
      - the run, see `Runs`_
    * - ``+case=NAME``
      - the run's name
-     - case played; ``extremes`` for ``reset_tap`` and ``mbist``, ``config``
-       for ``reset_both`` and ``reset_edges``, ``wide_row`` for ``jtag``.
-       ``bist_in_frame`` plays its three cases unless one is named
+     - case played; ``extremes`` for ``reset_tap``, ``tms_in_bist`` and
+       ``mbist``, ``config`` for ``reset_both`` and ``reset_edges``,
+       ``wide_row`` for ``jtag``. ``bist_in_frame`` plays its three cases
+       unless one is named
    * - ``+cases=DIR``
      - ``tests/cases``
      - folder of the cases
@@ -273,9 +274,10 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
        first rising edge allowed and the status register is cleared. Then
        ``trst_n``
        3,000 clocks into a BIST run: status 0 right after and after the time
-       the run would have ended. Then the ``trst_n`` sweep of `Resets and
-       crossings`_, and the case played again without ``rst_n``, which shows
-       that the datapath was released
+       the run would have ended. Then the ``trst_n`` sweep and the resets by
+       ``tms`` of `Resets and crossings`_ (the latter also alone as
+       ``+test=tms_in_bist``), and the case played again without ``rst_n``,
+       which shows that the datapath was released
    * - ``+test=reset_both +seed=N``
      - 2,000 to 20,000 clocks of random beats, case fragments and random
        ``tms`` and ``tdi``, with a BIST request in half the seeds, then both
@@ -349,8 +351,8 @@ shows that the controller waits for the last compare.
    +test=mbist_fault +sram_fault=u_lbuf.u_bank_10.u_macro +sram_fault_addr=1023 +sram_fault_writes=5
    +test=bist_crossing +sram_fault=u_field.u_macro
 
-Together they simulate about 1,506,000 pixel clocks, of which ``reset_tap``,
-``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 925,000.
+Together they simulate about 1,650,000 pixel clocks, of which ``reset_tap``,
+``jtag``, ``bist_crossing``, ``edge_472`` and ``edge_480`` take 1,070,000.
 
 BIST timing
 -----------
@@ -479,6 +481,19 @@ sampled at ``U + 4`` that lasts ``V - U + 2`` clocks.
        it at ``V + 8`` and one at ``V + 7``. The bytes before ``U + 4``,
        none until the release, every byte after it, and the status of one
        completed and two aborted runs
+   * - reset by ``tms`` in a BIST run
+     - ``reset_tap``
+     - the ``tck`` edge that clears the request 20, 5,000 (from a status
+       shift) and 9,844 clocks after ``U``, and 3 clocks before ``D`` and 1,
+       5, 9 and 13 after it, which is before, at and after each of the three
+       ``tck`` edges that sample done and load the status. Then, after a
+       load, 7 bits (request high) and 14 bits into a status shift. After
+       each reset IDCODE is read and ``MBIST_CTRL`` must capture 0. The status
+       must be 0 in the march, the full result where the load edge comes no
+       later than the clear and 0 otherwise, and the loaded result after a
+       shift, also when read again after the cut run would have loaded it.
+       Each group ends with the case and a full run that must load all 14
+       pass flags in time
    * - ``pix_out_clk``
      - every run
      - not a crossing: ``pix_out_clk`` is ``pix_clk`` forwarded in function
@@ -504,10 +519,18 @@ two clocks earlier, and on one wrong byte in ``expected.hex`` or in
 the lines from before the cut, whose replays then read the unwritten
 memories.
 
+The resets by ``tms`` add 145,000 pixel clocks to ``reset_tap`` in eleven BIST
+runs and three plays of the case.
+
 On a copy of the RTL whose TAP keeps the status register through ``trst_n``,
 ``reset_tap`` fails at offset 9 of the status sweep, while ``jtag`` and
 ``reset_both`` still pass. No earlier run read the status after a
-``trst_n`` that followed a load.
+``trst_n`` that followed a load. ``tms_in_bist`` fails on a TAP whose
+Test-Logic-Reset leaves the request (``MBIST_CTRL`` captures 1 after every
+reset, and the status loads at ``D - 3``, ``D + 1`` and ``D + 5``), on one
+that loads the status without the request (done without pass flags at
+``D + 1`` and ``D + 5``) and on one that clears the request one edge early
+(status 0 at ``D + 9``).
 
 With these runs in place, all twelve pass in sign-off's bench check on the
 RTL, and all 96 runs of its gatesim check (each run from three random
@@ -766,8 +789,11 @@ Not checked
 - On the RTL every run starts from the simulator's zeros, since the bench
   cannot reach inside ``dut``. A random start is made only by the traffic
   of ``reset_both`` and, on the netlists, by sign-off's starts.
-- A reset by ``tms`` during a BIST run is not checked. ``mbist`` makes it
-  only after the run has loaded the status.
+- After a reset by ``tms`` in a BIST run the case played is ``extremes``,
+  which writes every register before its frame and sends no status packet,
+  so the reset of the registers and of the frame count by that run is not
+  seen at the pins. ``bist_in_frame`` shows both after runs ended by an
+  update of the request.
 - In the ``trst_n`` sweeps of ``reset_tap`` the run that follows a cut of
   the request transfer is itself cut in its status transfer, so it shows
   only that no done comes early. The full run after it shows that the
