@@ -163,3 +163,21 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 655,220 cells
+   * - :doc:`b1 <b1_bist_signoff>`
+     - 57db36a
+     - power and drop of memory BIST on f6's build (variant ``-bist``)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run; 4 Via4 arrays over the current-density bar
+     - 655,220 cells
+   * - :doc:`g1 <g1_grid_eco>`
+     - 86bd982
+     - ECO 1 on f6's routed database, whole sign-off run, SIGNOFF PASS
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 655,220 cells
