@@ -83,9 +83,10 @@ second one. Test names are bench runs (``test=...``, see
      - medium
      - The straps near the banks are sized for BIST, whose drop is held to
        the same 2% at 1.25 times its power.
-     - ``make power-density`` on the workload's and the BIST run's activity
-       (grid estimate at placement: 0.77% drop and 61% of the current limit
-       share for BIST at 1.25 times its power)
+     - sign-off's ``ir`` on the variant ``-bist`` and ``make power-density``
+       on its currents (runs b1, g1 and f8: 0.86% drop at 1.25 times the
+       BIST power; the periphery vias of the north banks at 1.50 of the
+       current-density bar on release 1.0, 0.92 after ECO 1)
    * - R8
      - At a width of 24 the smoother wrote field columns 1 and 2 in the
        same tile-column window in which pass two fetched them.

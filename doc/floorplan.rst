@@ -321,6 +321,16 @@ The Metal5 stripes join the macros' Metal4 supply pins (``VDD!``,
 lowest 38.8 um of a bank on its pin edge, and a pitch of 16 um puts two VDD
 stripes across it in either orientation. Channels keep Metal5 for signals.
 
+In memory BIST the whole periphery current of a bank enters its ``VDD!``
+stubs through those two or three stripes, and most of it through the Via4
+arrays next to a TopMetal1 strap. ECO 1 (``eco/periphery_grid.tcl``) widens
+the VDD stripes across the stubs of the four north banks (``u_bank_4``,
+``u_bank_5``, ``u_bank_9`` and ``u_bank_10``) to 4.4 um, 1 um on each side,
+and rebuilds their Via4 and TopVia1 arrays to the new width, 54 cuts on a
+stub instead of 30. These banks are the ones whose arrays exceeded or came
+near the current-density bar in the BIST sign-off analysis, while every
+other bank stayed under 0.6 of it (run b1, ``runs/b1_bist_signoff.rst``).
+
 The ring has one layer a side, so the TopMetal2 straps end on the TopMetal1
 side rings through vias. Each of the 12 core supply pads has a 65 um strap of
 its own. A VDD pad is joined from its TopMetal2 pin over the pad's VSS rail to

@@ -41,6 +41,28 @@ Both reset synchronizers assert asynchronously and release after two rising
 edges of their clock. The minimum reset lengths are 3 pix_clk periods for
 rst_n and 2 tck periods for trst_n.
 
+A release is taken at the first rising edge of its clock that it reaches
+ahead of the synchronizer's recovery time. One that comes at the pins within
+a window around a rising edge may be taken at that edge or at the next, so it
+may cost one clock and never more. The first access of the table below is
+then counted from the later edge. The windows of the final layout, from
+static timing at the pins, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Slow corner
+     - Fast corner
+   * - rst_n, against pix_in_clk
+     - 0.4 ns before to 0.8 ns after the edge
+     - 0.1 ns before to 0.4 ns after
+   * - trst_n, against tck
+     - 1.1 to 1.8 ns after the edge
+     - 0.4 to 0.8 ns after
+
+A release outside its window is taken at the edge that it precedes.
+
 .. list-table::
    :header-rows: 1
 
