@@ -2,6 +2,8 @@ name,figure,value
 felsite_chip,bench_clocks_per_pixel,4
 felsite_chip,bench_cycles,70625
 felsite_chip,bench_latency_excess_clocks,47
+felsite_chip,bench_march_end_ns,106765
+felsite_chip,bench_march_start_ns,4355
 felsite_chip,cell_area_um2,655220
 felsite_chip,core_area_um2,7.15694e+06
 felsite_chip,die_area_um2,1.14739e+07
