@@ -19,7 +19,7 @@ SETTINGS = flow/settings.tcl
 .PHONY: manifest pictures all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: views $(FINAL_DB) eco1
+all: views $(FINAL_DB) eco1-views
 
 # design files
 $(BUILD)/design.mk: $(DESIGN) FORCE

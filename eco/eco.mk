@@ -7,7 +7,7 @@ ECO_DB = $(ECO_DIR)/final/$(TOP).odb
 ECO_CONFIG = signoff/felsite_chip_eco1.toml
 ECO_OUT = $(BUILD)/signoff/$(TOP)-eco1
 
-.PHONY: eco1 eco1-manifest
+.PHONY: eco1 eco1-manifest eco1-views
 
 $(STAMPS)/eco1_route.sha: $(PNR_DIR)/5_3_eco.odb eco/periphery_grid.tcl $(SETTINGS) FORCE
 	$(call stamp)
@@ -42,3 +42,8 @@ $(ECO_MANIFEST): $(STAMPS)/synth.sha $(STAMPS)/final_db.sha $(STAMPS)/eco1_final
 eco1-manifest: $(ECO_MANIFEST)
 	@sha256sum --quiet -c $(ECO_MANIFEST) || { echo "$(ECO_DIR) holds files of another build"; exit 1; }
 	@echo "eco1 manifest: $$(wc -l < $(ECO_MANIFEST)) files of $(BUILD) match"
+
+# hand-off views of ECO 1, with the rules of the release's views
+eco1-views: eco1
+	$(MAKE) views check-views VIEWS_PNR=$(ECO_PNR) VIEWS_GDS=$(ECO_GDS) VIEWS=$(ECO_DIR)/views \
+	  VIEWS_STAMP=$(STAMPS)/eco1_views.sha
