@@ -7,7 +7,7 @@ ECO_DB = $(ECO_DIR)/final/$(TOP).odb
 ECO_CONFIG = signoff/felsite_chip_eco1.toml
 ECO_OUT = $(BUILD)/signoff/$(TOP)-eco1
 
-.PHONY: eco1 eco1-manifest eco1-views
+.PHONY: eco1 eco1-manifest eco1-views eco1-picture
 
 $(STAMPS)/eco1_route.sha: $(PNR_DIR)/5_3_eco.odb eco/periphery_grid.tcl $(SETTINGS) FORCE
 	$(call stamp)
@@ -47,3 +47,7 @@ eco1-manifest: $(ECO_MANIFEST)
 eco1-views: eco1
 	$(MAKE) views check-views VIEWS_PNR=$(ECO_PNR) VIEWS_GDS=$(ECO_GDS) VIEWS=$(ECO_DIR)/views \
 	  VIEWS_STAMP=$(STAMPS)/eco1_views.sha
+
+# the routed chip's picture for the README, from ECO 1's layout
+eco1-picture: $(ECO_PNR)/6_final.def
+	convert $(ECO_PNR)/6_final.png -resize 900x900 -colors 128 PNG8:doc/images/routed.png
