@@ -81,12 +81,15 @@ Power
 -----
 
 The core takes 22.5 mW at the workload (sign-off's 52.5 mW less 30.0 mW in
-the pads) over 12 supply pads, two VDD and two VSS on each of the west,
-north and east edges. The figures below are from run f6 (commit 98426a5),
-whose layout and figures equal those of f5, and are computed again by
-``make power-density`` on every whole run. The
-drop is static, with ideal supplies at the pads' core-side pins. The pads,
-bond wires and package are not part of it.
+the pads) and 120.0 mW in memory BIST (132.4 mW less 12.4 mW), 103.8 mW of
+it in the fourteen SRAMs, over 12 supply pads, two VDD and two VSS on each
+of the west, north and east edges. Both are sign-off figures of release 1.1
+(ECO 1) in run f8: the workload from the whole run of
+``signoff/felsite_chip_eco1.toml``, BIST from its variant ``-bist``, whose
+power workload is the gate-level run ``test=mbist`` in mode ``bist``,
+counted over the march of its first run (4,355 to 106,765 ns, all 14 macros
+accessed every clock). The drop is static, with ideal supplies at the pads'
+core-side pins. The pads, bond wires and package are not part of it.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -95,111 +98,117 @@ bond wires and package are not part of it.
      - Worst drop
      - At 1.25 times
      - Where
-     - Sign-off
    * - VDD, workload
-     - 2.37 mV (0.20%)
+     - 2.36 mV (0.20%)
      - 2.96 mV (0.25%)
      - filler row at (1152, 1758) um, centre of the spine
-     - 0.20% (``ir``, 2.37 mV)
    * - VSS, workload
      - 1.75 mV (0.15%)
      - 2.19 mV (0.18%)
      - (1802, 1958) um, middle channel
-     - as above, worst of both nets
-   * - VDD, BIST (estimate)
-     - 7.75 mV (0.65%)
-     - 9.68 mV (0.81%)
-     - (2675, 2037) um, east column, beside banks 7 and 8
-     - not judged by sign-off
-   * - VSS, BIST (estimate)
-     - 7.30 mV (0.61%)
-     - 9.13 mV (0.76%)
-     - (2846, 1973) um, east column
-     - not judged by sign-off
+   * - VDD, BIST
+     - 8.27 mV (0.69%)
+     - 10.33 mV (0.86%)
+     - (1152, 1758) um, centre of the spine
+   * - VSS, BIST
+     - 7.83 mV (0.65%)
+     - 9.79 mV (0.82%)
+     - (2843, 2041) um, east column
 
-The limits are 1.6% at the workload and 2% at 1.25 times the power. The
-workload figures are sign-off's own ``ir`` analysis of the activity of
-``test=workload``. The BIST figures are estimates: the router's grid
-analysis of a gate-level simulation of ``test=mbist`` on the final netlist
-(115.6 mW in the core, 104 mW of it in the SRAMs from their typical
-Liberty), since sign-off analyses the workload only.
+The limits are 1.6% at the power and 2% at 1.25 times it, in both cases.
+Sign-off's ``ir`` check judges the first column, and the project's
+``make power-density`` the second.
 
-The current density is judged on every shape of the grid, read from the
-final database: the followpin rails and the cells' supply pins on Metal1,
-the via stacks from the rails to the straps, the straps, the SRAM straps and
-their vias, the core ring, and the pad straps, vias and pins. Each figure is
-the worst at 1.25 times the power, as a share of the technology LEF's DC
-limit, with the share of the 70% bar in parentheses, and names the shape
-that sets it at the workload.
+The current density is judged by ``make power-density`` on every shape of
+the grid, read from the final database: the followpin rails and the cells'
+supply pins on Metal1, the via stacks from the rails to the straps, the
+straps, the SRAM straps and their vias, the core ring, and the pad straps,
+vias and pins. It reads the currents of every segment from sign-off's
+``ir`` analysis of each case. Each figure is the worst share of the
+technology LEF's DC limit at 1.25 times the power and, after it, at the
+power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
 
-.. list-table:: Current density at 1.25 times the power
+.. list-table:: Current density, share of the DC limit at 1.25 and at 1.0 times the power
    :header-rows: 1
 
    * - Layer
      - VDD, workload
      - VSS, workload
-     - VDD, BIST (estimate)
-     - VSS, BIST (estimate)
+     - VDD, BIST
+     - VSS, BIST
    * - Metal1
-     - 17.8% (25.4%), cell pin
-     - 17.2% (24.5%), cell pin
-     - 6.7% (9.6%)
-     - 9.3% (13.3%)
+     - 17.8%, 14.2% (cell pin)
+     - 17.2%, 13.8% (cell pin)
+     - 16.2%, 13.0% (cell pin)
+     - 20.7%, 16.6% (cell pin)
    * - Metal2
-     - 0.4% (0.6%)
-     - 0.3% (0.5%)
-     - 0.3% (0.4%)
-     - 0.3% (0.5%)
+     - 0.4%, 0.3% (via metal)
+     - 0.3%, 0.2% (via metal)
+     - 1.1%, 0.9% (pad pin)
+     - 0.7%, 0.6% (pad pin)
    * - Metal3
-     - 0.2% (0.3%)
-     - 0.5% (0.7%)
-     - 0.0% (0.1%)
-     - 2.4% (3.4%)
+     - 0.2%, 0.2% (pad pin)
+     - 0.5%, 0.4% (pad pin)
+     - 1.1%, 0.9% (pad pin)
+     - 2.0%, 1.6% (pad pin)
    * - Metal4
-     - 1.5% (2.1%), SRAM pin *
-     - 1.5% (2.1%), SRAM pin *
-     - 4.3% (6.1%)
-     - 3.6% (5.1%)
+     - 1.5%, 1.2% (macro pin)
+     - 1.5%, 1.2% (macro pin)
+     - 8.9%, 7.1% (macro pin)
+     - 10.3%, 8.2% (macro pin)
    * - Metal5
-     - 2.4% (3.5%), SRAM strap *
-     - 2.3% (3.3%), SRAM strap *
-     - 15.1% (21.6%)
-     - 10.7% (15.3%)
+     - 2.2%, 1.8% (macro strap)
+     - 2.3%, 1.8% (macro strap)
+     - 12.8%, 10.2% (macro strap)
+     - 14.9%, 11.9% (macro strap)
    * - TopMetal1
-     - 2.8% (4.0%), ring
-     - 2.2% (3.1%), ring
-     - 16.1% (23.0%)
-     - 11.7% (16.7%)
+     - 2.8%, 2.2% (ring)
+     - 2.2%, 1.8% (ring)
+     - 16.8%, 13.4% (ring)
+     - 12.1%, 9.7% (ring)
    * - TopMetal2
-     - 1.0% (1.4%), ring
-     - 1.6% (2.2%), ring
-     - 5.5% (7.8%)
-     - 9.1% (13.0%)
-   * - Via1 to Via4
-     - 32.7% (46.8%), rail via stack
-     - 37.1% (53.0%), rail via stack
-     - 38.3% (54.8%)
-     - 47.0% (67.2%)
+     - 1.0%, 0.8% (ring)
+     - 1.6%, 1.3% (ring)
+     - 5.7%, 4.6% (strap)
+     - 10.0%, 8.0% (ring)
+   * - Via1
+     - 32.7%, 26.2% (rail stack)
+     - 37.1%, 29.7% (rail stack)
+     - 40.0%, 32.0% (rail stack)
+     - 48.5%, 38.8% (rail stack)
+   * - Via2
+     - 32.7%, 26.2% (rail stack)
+     - 37.1%, 29.7% (rail stack)
+     - 40.1%, 32.1% (rail stack)
+     - 48.5%, 38.8% (rail stack)
+   * - Via3
+     - 32.7%, 26.2% (rail stack)
+     - 37.1%, 29.7% (rail stack)
+     - 40.0%, 32.0% (rail stack)
+     - 48.5%, 38.8% (rail stack)
+   * - Via4
+     - 32.7%, 26.2% (rail stack)
+     - 37.1%, 29.7% (rail stack)
+     - 64.3%, 51.4% (macro via)
+     - 58.8%, 47.0% (macro via)
    * - TopVia1
-     - 9.4% (13.4%), SRAM strap via *
-     - 7.4% (10.6%), SRAM strap via *
-     - 40.4% (57.8%)
-     - 30.0% (42.8%)
+     - 6.0%, 4.8% (macro via)
+     - 7.4%, 5.9% (macro via)
+     - 34.9%, 27.9% (macro via)
+     - 47.7%, 38.2% (macro via)
    * - TopVia2
-     - 3.3% (4.6%), pad via
-     - 0.9% (1.3%), ring via
-     - 17.0% (24.3%)
-     - 4.9% (7.0%)
-   * - pad connections
-     - 3.3% (4.6%), TopVia2 of a north VDD pad
-     - 1.7% (2.4%), TopMetal1 pin of a west VSS pad
-     - 17.0% (24.3%)
-     - 4.0% (5.7%)
+     - 3.2%, 2.6% (pad via)
+     - 0.9%, 0.7% (ring via)
+     - 20.5%, 16.4% (pad via)
+     - 5.8%, 4.6% (ring via)
 
-Figures marked * rest on the SRAM abstracts, whose supply pins stand for
-the macros' own grid, and are estimates like the whole BIST case. Every
-figure is under the 70% bar. The worst, the VSS via stacks from the rails
-to the straps, takes 53% of it at the workload and 67% in BIST.
+Figures on SRAM pins, straps and vias rest on the SRAM abstracts, whose
+supply pins stand for the macros' own grid. Every figure is under the bar.
+The worst is a Via4 array on a ``VDD!`` stub of ``u_bank_9`` in BIST, at
+64.3% of the DC limit, 0.92 of the bar, after ECO 1 widened the north
+banks' periphery straps. On release 1.0's grid the same array carried
+105.2%, 1.50 of the bar (run b1). At the workload the worst is the VSS
+via stacks from the rails to the straps, at 53% of the bar.
 
 Views
 -----
