@@ -534,12 +534,11 @@ that loads the status without the request (done without pass flags at
 
 With these runs in place, all twelve pass in sign-off's bench check on the
 RTL, and all 96 runs of its gatesim check (each run from three random
-starts and from all ones) pass on the synthesized and the final netlist, in
-the whole run f6 (``bench`` 16 of 16 items, ``gatesim`` 24 of 24), with
-coverage and mutants over the same runs. On the final netlist
-``reset_tap`` took 84 s, ``mbist`` 54 s and ``reset_pixel`` 30 s in an
-earlier gatesim run of these benches. ``make bench`` in the project's own
-simulator was not run again.
+starts and from all ones) pass on the synthesized and the final netlist of
+both layouts, in the whole run f8 (``bench`` 16 of 16 items, ``gatesim``
+24 of 24 for release 1.0's layout and for ECO 1), with coverage and mutants
+over the same runs. ``make bench`` in the project's own simulator was not
+run again.
 
 Releases close to an edge
 -------------------------
@@ -804,7 +803,8 @@ Checks on the netlist and layout
 
 Four scripts check what sign-off does not measure. They run on the latest
 netlist and layout (``build/pnr/6_final.v`` and ``6_final.def`` once they
-exist, else ``3_3_detail_place.v`` and ``.odb``) and exit with 1 on any
+exist, else ``3_3_detail_place.v`` and ``.odb``; ``make signoff`` gives them
+ECO 1's, ``build/eco1/pnr``) and exit with 1 on any
 failure or when a step cannot run. Every simulation is four-state, starts
 from X and uses the kit's cell models, without timing but in
 ``reset-edges``, which needs the routed database, ``6_final.v`` and
@@ -859,23 +859,25 @@ fast corner none. Both corners passed, with 103 and 69 releases, in less
 than a minute each.
 
 The workload's power is taken over the whole ``test=workload`` run and the
-BIST power from the rise of bist_active to the rise of done in
-``test=mbist``. Until a routed design exists, currents come from the grid
-analysis of the placed database, with typical Liberty power from
-gate-level activity and sources on the supply pads' core-side TopMetal1
-rails; without a clock tree, the switching power of every net with more
-than 1000 sinks is spread over its sinks. Once ``6_final.def`` exists, the
-workload case uses sign-off's ``ir/VDD.current.csv``, ``VSS.current.csv``
-and ``power_mw`` instead. The pads' own power is left out in both cases.
-Every segment is placed on a shape of the grid read from the final
-database (rails, cell pins, via stacks, straps, ring and pad connections),
-and a segment on no shape fails the check.
+BIST power over the march of the first run of ``test=mbist``, from
+``march_start_ns`` to ``march_end_ns``, which the bench prints. Once
+``6_final.def`` exists, both cases read sign-off's ``ir/VDD.current.csv``,
+``VSS.current.csv`` and ``power_mw``: the workload's from the whole run and
+BIST's from the run of the variant ``-bist``. Before that, currents come
+from the router's grid analysis of the placed database, with typical
+Liberty power from gate-level activity and sources on the supply pads'
+core-side TopMetal1 rails; without a clock tree, the switching power of
+every net with more than 1000 sinks is spread over its sinks. The pads' own
+power is left out in both cases. Every segment is placed on a shape of the
+grid read from the judged database (rails, cell pins, via stacks, straps,
+ring and pad connections), and a segment on no shape fails the check.
 
-In the whole run f6 (commit 98426a5) all three passed on the final netlist
-and layout: the scan shift through all eight chains (653, 652, 653, 652,
-693, 692, 692 and 692 flops), the four-state reset check with no control
-output unknown, and the current density with every segment judged (worst
-53.0% of the 70% bar at the workload, 67.2% in the BIST estimate).
+In the whole run f8 all four passed on ECO 1's final netlist and layout:
+the scan shift through all eight chains (653, 652, 653, 652, 693, 692, 692
+and 692 flops), the four-state reset check with no control output unknown,
+the release edges at both corners, and the current density with every
+segment judged (worst 53.0% of the 70% bar at the workload and 91.9% in
+BIST, a Via4 array on a ``VDD!`` stub of ``u_bank_9``).
 
 Each script was seen to fail on a bad input: ``scan-shift`` on a chain list
 with one flop removed and on a netlist with one scan enable tied to 0;
