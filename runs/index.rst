@@ -181,3 +181,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 655,220 cells
+   * - :doc:`f8 <f8_release_candidate>`
+     - 7463cf5
+     - make signoff from an empty build, both layouts with the release bars: ECO 1 SIGNOFF PASS, release 1.0's layout failed ``record`` only
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 655,220 cells
