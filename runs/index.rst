@@ -190,3 +190,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 655,220 cells
+   * - :doc:`f9 <f9_release>`
+     - 4e53998
+     - make signoff from an empty build, both layouts with the release bars, SIGNOFF PASS: release 1.1
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 655,220 cells

@@ -13,7 +13,7 @@ with its 67-pad ring, 14 SRAM macros and about 25,000 logic cells.
 
 <img src="doc/images/routed.png" width="420" alt="routed chip"> <img src="doc/images/congestion.png" width="380" alt="estimated routing congestion of the core">
 
-The left picture is the routed chip of run f6: eleven line-buffer banks in
+The left picture is the routed chip of release 1.1 (runs f8 and f9): eleven line-buffer banks in
 face-to-face pairs along the west and east core edges, the statistics and
 field macros at the north of the spine, the logic in the spine, the pad ring
 with its bond pads. The right one is the estimated routing congestion of the
@@ -23,36 +23,48 @@ space under the east column are explained in
 
 ## Status
 
-**Release 1.0 is commit 98426a5, and it is signed off.** Its whole
-`make signoff THREADS=8` from an empty build (run f6) gave
-`SIGNOFF PASS felsite_chip: 29 passed`, with the scan shift, four-state
-reset, current-density, floorplan and pad-table checks passing, and
-`signoff run signoff/felsite_chip.toml --release` on the same build (run f7)
-passed. Later commits change only documents, run records, pictures, the
-tools notes and the Makefile's manifest and own-check guards. `signoff/pending` is empty. The RTL is frozen at
-commit 735aa55.
+**Release 1.1 is commit 4e53998, and it is signed off.** It is release 1.0's
+layout after ECO 1, which widens the periphery supply straps of the four
+north line-buffer banks on the routed database (a metal change of the grid
+and 80 rerouted signal nets; no cell, port or pin moved). Its whole
+`make signoff THREADS=8` from an empty build (run f9) applied the release
+bars to both layouts side by side and gave
+`SIGNOFF PASS felsite_chip-eco1: 31 passed` for release 1.1 and
+`SIGNOFF PASS felsite_chip: 30 passed` for release 1.0's layout, whose
+database and GDS sums equal those of f6. The BIST variant's power and drop
+passed, and so did every own check on release 1.1's layout: scan shift,
+four-state reset, resets close to a clock edge with the layout's delays,
+current density in the workload and in BIST, floorplan and pad table.
+`signoff/pending` is empty. The RTL is frozen at commit 735aa55 and is the
+same in both releases. Later commits change only documents, run records and
+the tools notes.
+
+**Release 1.0 is commit 98426a5** (runs f6 and f7); `make signoff` at that
+commit rebuilds its database and verdict.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f6, 98426a5 |
-| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f6, 98426a5 |
-| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f6, 98426a5 |
-| tdo board load | 9 pF | within the pad's tables | f6, 98426a5 |
-| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f6 |
-| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f6 |
-| logic cells | about 25,400, ceiling 50,800 | 25,386 | f6, 98426a5 |
-| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f6, 98426a5 |
-| static drop at the workload (22.5 mW core, 52.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.20% (VDD), 0.25% at 1.25 times | f6 (sign-off's `ir` and own `power-density`) |
-| static drop in BIST at 1.25 times (estimate) | 2% | 0.81% (VDD) | f6, own `power-density` |
-| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | 53.0% of the 70% (VSS rail via stacks) at the workload, 67.2% in BIST (estimate) | f6, own `power-density` |
-| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f6, 98426a5 |
-| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) | f6, 98426a5 |
-| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f6, 98426a5 |
-| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f6, own checks |
-| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f6, own checks |
+| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f9, 4e53998 |
+| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f9, 4e53998 |
+| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f9, 4e53998 |
+| tdo board load | 9 pF | within the pad's tables | f9, 4e53998 |
+| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f9 |
+| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f9 |
+| logic cells | about 25,400, ceiling 50,800 | 25,386 | f9, 4e53998 |
+| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f9, 4e53998 |
+| static drop at the workload (22.5 mW core, 52.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.20% (VDD), 0.25% at 1.25 times | f9 (sign-off's `ir` and own `power-density`) |
+| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f9 (`ir` of the variant `-bist` and own `power-density`) |
+| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | workload: 37.1% (VSS rail via stacks), 53% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f9, own `power-density` on sign-off's currents |
+| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f9, 4e53998 |
+| layout against release 1.0 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept | 0 changes, 80 nets rerouted (frozen 8 of 8) | f9, 4e53998 |
+| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on each layout | f9, 4e53998 |
+| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f9, 4e53998 |
+| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f9, own `reset-edges` |
+| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f9, own checks |
+| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f9, own checks |
 
-Figures are from `signoff run signoff/felsite_chip.toml` unless the run names
-the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
+Figures are from `signoff run signoff/felsite_chip_eco1.toml` unless the run
+names the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
 the worst paths of every mode and corner in
 [runs/f5_worst_paths.rst](runs/f5_worst_paths.rst) (f5 and f6 have the same
 layout). The pad order, IR and EM figures and hand-off views are in
@@ -78,8 +90,9 @@ scripts, constraints, checks and documents. The outline is fixed with it.
 | `tests/` | the top-level bench (`tb/`), unit benches (`unit/`), SRAM simulation models (`models/`), the case generator and its cases (`cases/`) |
 | `constraints/` | one SDC a mode (`func`, `shift`, `bist`), by clock and interface |
 | `flow/` | floorplan, pad ring, grid, scan, placement, clock tree, repair, routing, ECO, finishing and hand-off stages, and their settings |
+| `eco/` | ECO 1 of release 1.0, the north banks' periphery straps, as a script on its routed database |
 | `scripts/` | the floorplan and scan check, scan shift and reset simulations, the current-density check |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1, and the variant `-bist` of each), the locked limits and the pending list |
 | `doc/` | specification, interface, units, test, floorplan, verification, integration and the design review |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -95,7 +108,7 @@ command (the project's sign-off) and the four tools that
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
 | `make` | every result: the filled GDS, the database that sign-off reads and the hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | the whole sign-off run and the project's own checks (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table), which may not rebuild what sign-off judged |
+| `make signoff` | the whole sign-off of release 1.0's layout and of ECO 1 with the release bars, the BIST variant's power and drop, and the project's own checks on ECO 1 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table), which may not rebuild what sign-off judged |
 | `make check-views` | the hand-off views and their checks |
 | `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
@@ -108,14 +121,22 @@ stamps and manifest stay in its own folder.
 
 ## Open items and known weaknesses
 
-- The BIST figures of drop and current density are estimates: they rest on a
-  gate-level simulation of `test=mbist`, the router's grid analysis and the
-  SRAMs' typical Liberty and abstracts. Sign-off analyses the workload only.
+- The margin of the grid in memory BIST is small: the worst VDD Via4 array of
+  a north bank's periphery takes 92% of the current-density bar at 1.25
+  times the BIST power, and the worst VSS one 84% (runs g1, f8, f9). BIST draws
+  5.3 times the workload's core power, and its figures rest on the SRAMs'
+  typical Liberty and abstracts.
 - The status packet of a frame is replaced by the next frame's when that frame
   ends within 16 lines, which only a frame of fewer than 16 rows (one that
   breaks the raster rules) can do.
-- Not covered by any bench run: a TAP reset by `tms` in the middle of a BIST
-  run (listed in doc/verification.rst).
+- After a TAP reset by `tms` in a BIST run the bench plays `extremes`, which
+  writes every register, so the reset of the registers by that run is seen
+  only after runs ended by an update of the request (doc/verification.rst).
+- The two synchronizers that `rst_n` releases (pixel domain and datapath) have
+  windows about 0.3 ns apart at the slow corner, so a release between them
+  can free the line buffer, the SRAM wrappers and the BIST controller one
+  clock before the datapath. Nothing differs at the pins, and the first
+  access is still taken as specified.
 - The hand-off Liberty views carry no on-chip variation and no arcs for the
   scan ports, and the SPEF's values are not checked (doc/integration.rst).
 - Sign-off's reading of a DEF leaves out the pad and bond-pad abstracts outside
