@@ -110,6 +110,7 @@ command (the project's sign-off) and the four tools that
 | `make` | every result: the filled GDS, the database that sign-off reads and the hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC) in `build/views` |
 | `make signoff` | the whole sign-off of release 1.0's layout and of ECO 1 with the release bars, the BIST variant's power and drop, and the project's own checks on ECO 1 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table), which may not rebuild what sign-off judged |
 | `make check-views` | the hand-off views and their checks |
+| `make eco1`, `make eco1-views` | ECO 1 on release 1.0's routed database, its filled GDS and database in `build/eco1/final`, and its hand-off views and their checks in `build/eco1/views` (`make` builds both) |
 | `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
 | `make model` | the model's self-checks and the cases the bench plays |
