@@ -6,6 +6,8 @@ OWN_NETLIST ?= $(if $(wildcard $(OWN_PNR)/6_final.v),$(OWN_PNR)/6_final.v,$(PLAC
 OWN_DB ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PNR_DIR)/3_3_detail_place.odb)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 POWER_DIR = $(OWN_DIR)/power
+# one thread a session, for checks that run several sessions side by side
+PNR_ONE = laypnr -threads 1 -no_init -no_splash -exit
 
 .PHONY: scan-shift reset-xcheck reset-edges power-density own-checks
 
