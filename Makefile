@@ -145,6 +145,7 @@ $(FINAL_DB): $(STAMPS)/final_db.sha
 
 include flow/views.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
 # every file still has the sum written here, so it judges one build.
