@@ -45,7 +45,7 @@ eco1-manifest: $(ECO_MANIFEST)
 
 # hand-off views of ECO 1, with the rules of the release's views
 eco1-views: eco1
-	$(MAKE) views check-views VIEWS_PNR=$(ECO_PNR) VIEWS_GDS=$(ECO_GDS) VIEWS=$(ECO_DIR)/views \
+	$(MAKE) views check-views VIEWS_PNR=$(ECO_PNR) VIEWS_DB=$(ECO_DB) VIEWS_GDS=$(ECO_GDS) VIEWS=$(ECO_DIR)/views \
 	  VIEWS_STAMP=$(STAMPS)/eco1_views.sha
 
 # the routed chip's picture for the README, from ECO 1's layout

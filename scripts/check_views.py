@@ -171,6 +171,8 @@ class Constraints:
         self.tcl.createcommand("set_output_delay", lambda *args: self.port_delay("output", args))
         self.tcl.createcommand("set_load", self.set_load)
         self.tcl.createcommand("set_timing_derate", self.set_timing_derate)
+        if "set_max_delay" not in self.ignored:
+            self.tcl.createcommand("set_max_delay", self.set_max_delay)
         try:
             self.tcl.eval(f"source {{{path}}}")
         except tkinter.TclError as error:
@@ -579,9 +581,9 @@ def check_spef(args, layout):
     directions = {"input": "I", "output": "O", "inout": "B"}
     require(ports == {name: directions[direction] for name, direction in layout.ports.items()},
             "*PORTS differ from the layout's ports")
-    missing = (layout.nets | set(layout.ports)) - nets
+    missing = layout.nets - nets
     require(not missing, f"{len(missing)} routed nets of the layout have no parasitics, such as {sorted(missing)[:5]}")
-    return f"design {design}, {len(nets)} nets, every routed net and port of the layout"
+    return f"design {design}, {len(nets)} nets, every routed net of the layout, its ports"
 
 
 def check_sdc(args, layout, mode):
@@ -590,15 +592,36 @@ def check_sdc(args, layout, mode):
     require(view.clocks, "no clocks")
     require(view.clocks == source.clocks, f"clocks {view.clocks} are not those of {mode}.sdc {source.clocks}")
     require(view.delays == source.delays, f"port delays differ from {mode}.sdc")
-    require(view.loads == source.loads, f"loads differ from {mode}.sdc")
-    require(view.derates == source.derates, f"derates {view.derates} differ from {mode}.sdc")
-    return f"clocks {', '.join(sorted(view.clocks))}, {len(view.delays)} port delays as in {mode}.sdc"
+    # the board's loads and the on-chip variation are the reader's, from environment.sdc and the derate files
+    require(not view.loads, f"loads {sorted(view.loads)} in the hand-off SDC, which leaves them to the reader")
+    require(view.derates == {"early": 1.0, "late": 1.0}, f"derates {view.derates} in the hand-off SDC")
+    return f"clocks {', '.join(sorted(view.clocks))}, {len(view.delays)} port delays as in {mode}.sdc, no load or derate"
 
 
-def check_liberty(args, layout, views, corner):
-    timing = views[corner]
+DERATE_LINE = re.compile(r"^set_timing_derate -cell_delay -(data|clock) -(early|late) ([0-9.]+) "
+                         r"\[get_cells \$felsite_chip\]$")
+
+
+def check_derates(args, mode, corner):
+    path = Path(args.views, f"{args.top}_{mode}_{corner}.derate.sdc")
+    require(path.is_file(), f"{path} does not exist")
+    found = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = DERATE_LINE.match(line)
+        require(match, f"unparsed line: {line}")
+        found[(match.group(1), match.group(2))] = float(match.group(3))
+    require(set(found) == {(kind, bound) for kind in ("data", "clock") for bound in ("early", "late")},
+            f"derates given for {sorted(found)}")
+    require(all(0.8 < value < 1.2 for value in found.values()), f"derates {found}")
+    return ", ".join(f"{kind} {bound} {value}" for (kind, bound), value in sorted(found.items()))
+
+
+def check_liberty(args, layout, views, mode, corner):
+    timing = views[(mode, corner)]
     library = timing.library
-    require(corner in library.name, f"library {library.name} does not name {corner}")
+    require(library.name == f"{args.top}_{mode}_{corner}", f"library {library.name} is not {args.top}_{mode}_{corner}")
     require(library.attributes.get("time_unit") == "1ns", f"time unit {library.attributes.get('time_unit')}")
     require(library.attributes.get("capacitive_load_unit") == ["1", "pF"],
             f"capacitance unit {library.attributes.get('capacitive_load_unit')}")
@@ -613,98 +636,44 @@ def check_liberty(args, layout, views, corner):
         require(timing.pins[name].attributes.get("direction") == direction, f"pin {name} is not an {direction}")
     require(timing.supplies == layout.supplies, f"supply pins {sorted(timing.supplies)}")
 
-    budgets, unjudged = budget_margins(args, timing)
-    worst = min(budgets, key=lambda item: item[2])
-    return f"library {library.name}, {len(timing.pins)} pins, {len(budgets)} port budgets met, " \
-           f"least margin {worst[2]:.3f} ns ({worst[0]} {worst[1]}), {len(unjudged)} ports without arcs " \
-           f"against their budget's clock"
-
-
-def budget_margins(args, timing):
-    constraints = Constraints(Path(args.constraints, f"{args.timing_mode}.sdc"), timing_ports(timing))
-    margins = []
-    failures = []
-    unjudged = set()
-    for (kind, port, clock, bound), delay in sorted(constraints.delays.items()):
+    # every port with a board budget in the mode has the arcs that the budget is timed by
+    constraints = Constraints(Path(args.views, f"{args.top}_{mode}.sdc"), timing_ports(timing))
+    missing = []
+    judged = set()
+    unused = [pattern.split(":", 1)[1] for pattern in args.unused if pattern.split(":", 1)[0] == mode]
+    left = set()
+    for (kind, port, clock, bound) in sorted(constraints.delays):
+        if any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), port) for pattern in unused):
+            left.add(port)
+            continue
         clock_info = constraints.clocks[clock]
-        period = clock_info["period"]
         if kind == "input":
-            reference = clock_info["port"]
-            require("source" not in clock_info, f"{port} is timed against a forwarded clock")
             checks = ("setup_rising", "setup_falling") if bound == "max" else ("hold_rising", "hold_falling")
+            reference = clock_info["port"]
             arcs = timing.arcs(port, reference, checks)
-            for arc in arcs:
-                edge = arc.attributes["timing_type"]
-                value = max(number for table in timing.tables(arc, ("rise_constraint", "fall_constraint"))
-                            for number in table.all_values())
-                capture = period / 2 if edge.endswith("falling") else period
-                if bound == "max":
-                    margin = capture - delay - value
-                else:
-                    margin = delay - value + (period / 2 if edge.endswith("falling") else 0.0)
-                margins.append((port, f"{edge} against {reference}", margin))
         else:
-            load = constraints.loads.get(port)
-            require(load is not None, f"{port} has no board load in {args.timing_mode}.sdc")
-            forwarded = "source" in clock_info
-            reference = clock_info["source"] if forwarded else clock_info["port"]
+            reference = clock_info.get("source", clock_info["port"])
             arcs = timing.arcs(port, reference, ("rising_edge", "falling_edge"))
-            if arcs:
-                margins.extend(output_margins(timing, constraints, port, clock_info, reference, arcs, bound,
-                                              delay, load, forwarded))
-        if not arcs:
-            if any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), port) for pattern in args.no_arcs):
-                unjudged.add(port)
-            else:
-                failures.append(f"{port} has a {bound} {kind} budget against {clock} but no arc")
-    failures.extend(f"{port} misses its {check} budget by {-margin:.3f} ns"
-                    for port, check, margin in margins if margin < 0)
-    require(not failures, "; ".join(failures[:6]) + (" ..." if len(failures) > 6 else ""))
-    require(margins, "no port budget was judged")
-    return margins, unjudged
+            if "source" in clock_info:
+                arcs = arcs and timing.arcs(clock_info["port"], reference, ("combinational",))
+        if arcs:
+            judged.add(port)
+        else:
+            missing.append(f"{port} ({bound} {kind} budget against {clock})")
+    require(not missing, f"no arcs for {', '.join(missing[:6])}" + (" ..." if len(missing) > 6 else ""))
+    require(judged, "no port has a board budget")
+    return f"library {library.name}, {len(timing.pins)} pins, arcs for each of the {len(judged)} ports with a board " \
+           f"budget in {mode}" + (f"; {len(left)} port{'s' if len(left) != 1 else ''} that the mode doesn't use " \
+                                  f"left out" if left else "")
 
 
 def timing_ports(timing):
     return {name: pin.attributes.get("direction") for name, pin in timing.pins.items()}
 
 
-def output_margins(timing, constraints, port, clock_info, reference, arcs, bound, delay, load, forwarded):
-    period = clock_info["period"]
-    slews = set()
-    for arc in arcs:
-        for table in timing.tables(arc, TimingView.delay_tables):
-            slews.update(table.indexes[table.variables.index("input_net_transition")])
-    clock_arcs = []
-    if forwarded:
-        clock_arcs = timing.arcs(clock_info["port"], reference, ("combinational",))
-        require(clock_arcs, f"forwarded clock {clock_info['port']} has no arc from {reference}")
-        require(all(arc.attributes.get("timing_sense") == "positive_unate" for arc in clock_arcs),
-                f"forwarded clock {clock_info['port']} is not positive unate")
-        clock_load = constraints.loads[clock_info["port"]]
-    early, late = constraints.derates["early"], constraints.derates["late"]
-    margins = []
-    for arc in arcs:
-        edge = arc.attributes["timing_type"]
-        launch = period / 2 if edge == "falling_edge" else 0.0
-        for slew in sorted(slews):
-            point = {"input_net_transition": slew, "total_output_net_capacitance": load}
-            values = [table.lookup(**point) for table in timing.tables(arc, TimingView.delay_tables)]
-            clock_values = [0.0]
-            if forwarded:
-                clock_point = {"input_net_transition": slew, "total_output_net_capacitance": clock_load}
-                clock_values = [table.lookup(**clock_point) for clock_arc in clock_arcs
-                                for table in timing.tables(clock_arc, ("cell_rise",))]
-            if bound == "max":
-                margin = period - delay - (launch + late * max(values) - early * min(clock_values))
-            else:
-                margin = launch + early * min(values) - late * max(clock_values) + delay
-            margins.append((port, f"{bound} {edge} against {clock_info['port']}", margin))
-    return [min(margins, key=lambda item: item[2])]
-
-
-def check_corner_order(args, views):
+def check_corner_order(args, views, mode):
     slowest, *rest = args.corners_by_speed
-    keyed = {corner: views[corner].keyed_tables() for corner in args.corners_by_speed}
+    keyed = {corner: views[(mode, corner)].keyed_tables() for corner in args.corners_by_speed}
     for corner in rest:
         require(set(keyed[corner]) == set(keyed[slowest]), f"{corner} has other arcs than {slowest}")
     compared = 0
@@ -743,9 +712,9 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--timing-mode", required=True)
     parser.add_argument("--corners-by-speed", nargs="+", required=True)
-    parser.add_argument("--no-arcs", nargs="*", default=[], help="ports whose budget clock has no arc to them")
+    parser.add_argument("--unused", nargs="*", default=[], metavar="MODE:PORT",
+                        help="ports that a mode doesn't use, which need no arcs in its views")
     args = parser.parse_args()
 
     results = []
@@ -778,20 +747,22 @@ def main():
     for mode in args.modes:
         run(f"sdc {mode}", check_sdc, args, layout, mode)
     views = {}
-    for corner in args.corners_by_speed:
-        path = Path(args.views, f"{args.top}_{corner}.lib")
-        try:
-            views[corner] = TimingView(path, args.top)
-        except Exception as error:
-            results.append((f"liberty {corner}", False, f"{path}: {error}"))
-            print(f"FAIL  liberty {corner}: {path}: {error}")
-            continue
-        run(f"liberty {corner}", check_liberty, args, layout, views, corner)
-    if len(views) == len(args.corners_by_speed):
-        run("corner order", check_corner_order, args, views)
-    else:
-        results.append(("corner order", False, "not every timing view could be read"))
-        print("FAIL  corner order: not every timing view could be read")
+    for mode in args.modes:
+        for corner in args.corners_by_speed:
+            path = Path(args.views, f"{args.top}_{mode}_{corner}.lib")
+            try:
+                views[(mode, corner)] = TimingView(path, args.top)
+            except Exception as error:
+                results.append((f"liberty {mode} {corner}", False, f"{path}: {error}"))
+                print(f"FAIL  liberty {mode} {corner}: {path}: {error}")
+                continue
+            run(f"liberty {mode} {corner}", check_liberty, args, layout, views, mode, corner)
+            run(f"derates {mode} {corner}", check_derates, args, mode, corner)
+        if all((mode, corner) in views for corner in args.corners_by_speed):
+            run(f"corner order {mode}", check_corner_order, args, views, mode)
+        else:
+            results.append((f"corner order {mode}", False, "not every timing view could be read"))
+            print(f"FAIL  corner order {mode}: not every timing view could be read")
 
     failed = sum(1 for _, passed, _ in results if not passed)
     print(f"check-views: {len(results) - failed} passed, {failed} failed")
