@@ -19,7 +19,7 @@ SETTINGS = flow/settings.tcl
 .PHONY: manifest pictures all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: views $(FINAL_DB) eco1-views
+all: views $(FINAL_DB) eco1-views eco2-views
 
 # design files
 $(BUILD)/design.mk: $(DESIGN) FORCE
@@ -159,28 +159,29 @@ manifest: $(MANIFEST)
 	@sha256sum --quiet -c $(MANIFEST) || { echo "$(BUILD) holds files of another build"; exit 1; }
 	@echo "manifest: $$(wc -l < $(MANIFEST)) files of $(BUILD) match"
 
-# The whole sign-off from a clean checkout: release 1.0's layout and its ECO 1, which is release 1.1, each with
-# the release bars and side by side, and the ECO's BIST variant beside them. Their figures must lie within 2% of
-# runs/signoff.csv. The project's own checks then judge the ECO's layout.
+# The whole sign-off from a clean checkout, for release 1.2: ECO 2 on release 1.1's final layout with the release
+# bars, and its BIST variant beside it. Their figures must lie within 2% of runs/signoff.csv. The verdicts of release
+# 1.0's layout and of ECO 1 (release 1.1) stay with their commits; their databases are built here all the same, since
+# ECO 2 starts from them. The project's own checks then judge ECO 2's layout and its hand-off views.
 # JUDGED stops every step from running again, so that an edit made during the run fails the own checks
 # instead of rebuilding the layout under them.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-signoff: manifest eco1-manifest
+signoff: eco2-manifest eco2-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO_OUT) \
-	  > $(SIGNOFF_LOGS)/$(TOP)-eco1.log 2>&1 & eco=$$!; \
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO_OUT)-bist \
-	  > $(SIGNOFF_LOGS)/$(TOP)-eco1-bist.log 2>&1 & bist=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; wait $$bist || status=1; \
-	for log in $(TOP) $(TOP)-eco1 $(TOP)-eco1-bist; do echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
-	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO_PNR) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_OUT) || status=1; \
+	signoff run $(ECO2_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO2_OUT) \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco2.log 2>&1 & eco=$$!; \
+	signoff run $(ECO2_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO2_OUT)-bist \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco2-bist.log 2>&1 & bist=$$!; \
+	wait $$eco || status=1; wait $$bist || status=1; \
+	for log in $(TOP)-eco2 $(TOP)-eco2-bist; do echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO2_PNR) SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_OUT) || status=1; \
 	$(MAKE) check-floorplan JUDGED=1 || status=1; \
-	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO_DB) FINAL_GDS=$(ECO_GDS) || status=1; \
-	$(MAKE) manifest eco1-manifest JUDGED=1 || status=1; exit $$status
+	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO2_DB) FINAL_GDS=$(ECO2_GDS) || status=1; \
+	$(MAKE) check-unloaded JUDGED=1 || status=1; \
+	$(MAKE) eco2-view-checks JUDGED=1 || status=1; \
+	$(MAKE) manifest eco1-manifest eco2-manifest JUDGED=1 || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)

@@ -331,6 +331,13 @@ stub instead of 30. These banks are the ones whose arrays exceeded or came
 near the current-density bar in the BIST sign-off analysis, while every
 other bank stayed under 0.6 of it (run b1, ``runs/b1_bist_signoff.rst``).
 
+ECO 2 (``eco/unloaded_cells.tcl``, release 1.2) removes from release 1.1's
+final layout the 60 cells whose outputs drove nothing: a tie cell and the
+repair buffers that placement had put on its net to the ``scan_out`` pads,
+and one repair inverter toward a scan input, which the scan stitch left
+behind (runs/h1_eco2.rst). Their sites hold fill cells, one net lost a load
+and was routed again, and no other cell, pin or strap moved.
+
 The ring has one layer a side, so the TopMetal2 straps end on the TopMetal1
 side rings through vias. Each of the 12 core supply pads has a 65 um strap of
 its own. A VDD pad is joined from its TopMetal2 pin over the pad's VSS rail to

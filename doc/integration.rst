@@ -214,12 +214,14 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``views/`` of the build folder
-(``BUILD``). Every view is made from the final layout after the ECO, the
-DEF ``pnr/6_final.def`` from which the database that sign-off reads
+(``BUILD``); ``make eco2-views`` writes those of release 1.2 into
+``eco2/views/``. Every view is made from the final layout, the DEF
+``pnr/6_final.def`` from which the database that sign-off reads
 (``final/felsite_chip.odb``) is written. The place-and-route tool cannot
-read that database, so it reads the DEF with the same abstracts. The
-timing views are made in functional mode, one session a corner, each with
-only that corner's libraries loaded.
+read that database, so it reads the DEF with the same abstracts; the SPEF is
+extracted from the database itself. Each timing view is made in a session of
+its own, for one mode at one corner, with only that corner's libraries
+loaded and that mode's own constraints read.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +231,7 @@ only that corner's libraries loaded.
      - how it is made
    * - ``final/felsite_chip.gds``
      - layout with seal ring and metal and Activ fill
-     - the final stage (``flow/finish.tcl``)
+     - the final stage (``flow/finish.tcl``; for ECO 2, ``eco/stream.tcl``)
    * - ``views/felsite_chip.lef``
      - abstract: a 3205 by 3580 um block with 51 signal and 4 supply pins
        on the bond pads, obstructed over the whole die on Metal1 to
@@ -240,23 +242,112 @@ only that corner's libraries loaded.
      - netlist, with fill cells and bond pads
      - ``write_verilog``
    * - ``views/felsite_chip.spef``
-     - nominal parasitics
-     - ``extract_parasitics`` with the platform's ``IHP_rcx_patterns.rules``
+     - nominal parasitics of every routed net
+     - ``extract_parasitics`` of the open tool on the final database with
+       the platform's ``IHP_rcx_patterns.rules`` and the technology LEF's
+       via resistances, as sign-off extracts them (``flow/handoff_spef.tcl``)
    * - ``views/felsite_chip_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
-     - constraints of each mode, with propagated clocks
-     - ``constraints/MODE.sdc`` read in its own mode and written back
-   * - ``views/felsite_chip_slow_1p08V_125C.lib``,
-       ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
-     - timing model of the chip in functional mode
-     - ``write_timing_model`` on the SPEF with its capacitance scaled by
-       1.12, 1.0 and 0.88, as sign-off scales it
+     - each mode at the chip's boundary: clocks, case analysis on
+       ``test_mode`` (and on ``pix_in_clk`` in shift mode), port budgets and
+       the paths that the reader leaves out; no load, driver or derate
+     - ``constraints/handoff/MODE.sdc`` read and written back
+   * - ``views/felsite_chip_MODE_CORNER.lib``, nine in all
+     - timing model of the chip in one mode at one corner (``func``,
+       ``shift``, ``bist``; ``slow_1p08V_125C``, ``typ_1p20V_25C``,
+       ``fast_1p32V_m40C``)
+     - ``write_timing_model`` after ``constraints/MODE.sdc`` with its
+       ``set_driving_cell`` lines left out, on the SPEF with its
+       capacitance scaled by 1.12, 1.0 and 0.88, as sign-off scales it
+   * - ``views/felsite_chip_MODE_CORNER.derate.sdc``, nine in all
+     - the on-chip variation that the reader applies to the chip's instance
+     - written in the same session as the view (``flow/handoff.tcl``)
 
 ``flow/views.mk`` holds the rules and ``flow/handoff.tcl`` the sessions.
-Note that the timing views carry no on-chip variation: the ±5% derates of
-``constraints/environment.sdc`` must be applied to the cell by its reader.
-The SDC's driving cell does not enter the model, and path exceptions with
-``-through`` or ``-to`` are left out of it, which can only make the model
-tighter than sign-off.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+A reader times the chip as one cell: it reads the view of the mode and
+corner, the mode's SDC, its own board drivers and loads (those of sign-off
+are ``set_driving_cell -lib_cell sg13g2_buf_4`` on every input, 10 pF on
+every output and 9 pF on ``tdo``, in ``constraints/environment.sdc``), and
+then, with the Tcl variable ``felsite_chip`` set to the chip's instance, the
+derate file of the same view. No other derate may be applied to the chip.
+
+The view's check arcs (setup and hold of the inputs) carry sign-off's 5%
+derates already, and its delay arcs (clock to output, and the forwarded
+clock) are nominal. The derate file therefore derates the delay arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - early
+     - late
+   * - data arcs: every clock-to-output arc (host bus, ``tdo``,
+       ``scan_out``)
+     - 0.95
+     - 1.05
+   * - clock arcs: ``pix_in_clk`` to ``pix_out_clk`` in ``func`` and
+       ``bist``
+     - 1.0002 (slow), 1.0018 (typical), 1.0016 (fast)
+     - 1.0006 (slow), 0.9992 (typical), 0.9995 (fast)
+   * - clock arcs in ``shift``, where no clock is forwarded
+     - 0.95
+     - 1.05
+
+The forwarded clock shares about half of its path, from ``pix_in_clk``
+through the clock tree, with the clocks of the host bus registers. Sign-off
+credits that shared part once (clock reconvergence pessimism, about
+0.3 ns at the slow corner), which a reader of one cell cannot do. Its arc
+therefore gets the derate raised by that credit over the forwarded clock's
+delay, at the least credit of any host bus output: ``early = 0.95 + crpr *
+0.95 / latency`` and ``late = 1.05 - crpr * 1.05 / latency``, with ``crpr``
+and the capture latency taken from the session that writes the view with
+sign-off's derates and board drivers. The factors are near 1 because the
+credit is close to 5% of the forwarded clock's delay.
+
+Ports that a mode bounds inside the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some ports have no budget at the board, and sign-off bounds their paths
+inside the chip by a ``set_max_delay -ignore_clock_latency``: ``rst_n`` and
+``trst_n`` in every mode (asynchronous resets into their synchronizers),
+``scan_in`` in ``func`` and ``bist`` (into the heads of the chains, which
+the pixel clock captures), and in ``shift`` ``rst_n``, the sensor bus and
+the host bus (held or compared by the tester between patterns). A cell
+model cannot carry such a bound: its check arcs count from the clock pin,
+so at an input the clock latency inside the chip would count as slack, and
+at a registered output the launch clock's latency would count against it.
+The hand-off SDC leaves these paths out (``set_false_path``); their bounds
+are sign-off's, at the slacks below. The views still carry the inputs'
+check arcs against the clock, such as the release window of ``rst_n``
+against ``pix_in_clk`` (doc/test.rst). ``pix_out_clk`` in shift mode is
+``tck`` forwarded through gates alone, and its bound holds at the board as
+in the chip, so it stays in the hand-off SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - least sign-off slack (slow, typical, fast)
+   * - ``func``
+     - ``rst_n``, ``trst_n``, ``scan_in[7:0]`` (setup)
+     - 7.032, 8.155, 8.802 ns (``rst_n``)
+   * - ``bist``
+     - ``rst_n``, ``trst_n``, ``scan_in[7:0]`` (setup)
+     - 7.340, 8.339, 8.921 ns (``rst_n``)
+   * - ``shift``
+     - ``rst_n``, ``trst_n``, ``pix_in_valid``, ``pix_in_data[15:0]``,
+       ``pix_out_valid``, ``pix_out_data[7:0]``
+     - 10.517, 14.153, 15.969 ns (host bus)
+
+Ports that a mode does not use have no arcs against their budget's clock
+in its views: ``scan_in`` and ``scan_out`` in ``func`` and ``bist``
+(``scan_out`` is held low, and ``scan_in`` reaches only the heads of the
+chains), and ``tdi`` in ``shift`` (the TAP is held in reset and ``tdi`` is
+forced to 0).
 
 Checks
 ~~~~~~
@@ -281,91 +372,134 @@ as integration would and fails on any view it cannot read.
      - module ``felsite_chip``, its ports those of the DEF and the RTL, one
        instance for every component of the DEF
    * - SPEF
-     - design name, ports, nets with parasitics for every routed net of the
-       DEF, the file complete
+     - design name, ports, a net with parasitics for every routed net of
+       the DEF, the file complete
    * - SDC
-     - one for each mode, read as Tcl, its clocks, port delays, loads and
-       derates those of the mode's own SDC
-   * - Liberty
-     - parses, every port with its direction and the supply pins, corner in
-       the library name with its ``nom_voltage`` and ``nom_temperature``,
-       port timing within the board budgets of ``constraints/func.sdc``
-   * - all Liberty views
+     - one for each mode, read as Tcl, its clocks and port delays those of
+       the mode's own SDC, and no load or derate
+   * - Liberty, each mode and corner
+     - parses, named ``felsite_chip_MODE_CORNER``, every port with its
+       direction and the supply pins, corner in its ``nom_voltage`` and
+       ``nom_temperature``, and arcs against its budget's clock for every
+       port with a board budget in the mode, but those that the mode does
+       not use
+   * - derates, each mode and corner
+     - the four lines of the file, data and clock, early and late
+   * - Liberty of each mode, across corners
      - every delay table of the slow view slower than the typical one, and
        that slower than the fast one, at every point of the slow view's
-       index (1320 points)
+       index
 
-Input setup and hold constraints are taken at their worst over the whole
-table. Output delays are taken at the board load of ``environment.sdc``
-with the ±5% derate applied, worst over the clock pin's slew, and the host
-bus is judged against the delay of ``pix_out_clk`` at the same slew. No
-clock uncertainty is added. The least margins of the views are:
+``make eco2-view-checks`` runs these and three more on release 1.2, which
+read its sign-off run (``signoff/felsite_chip-eco2`` of the build folder):
+
+* ``check-view-timing`` (``scripts/check_view_timing.py``) times each of the
+  nine views as its reader would: the view as one cell in a board netlist
+  with the chip's port names, the mode's hand-off SDC, the board drivers and
+  loads of ``constraints/environment.sdc`` and the view's derate file. A
+  second session times the final database itself with sign-off's parasitics
+  and libraries and the mode's own SDC, in the open tool that sign-off
+  times with, and must match sign-off's own table of endpoint slacks within
+  2 ps at every port that the table gives. The worst setup and hold slack
+  of every port from both sessions are then compared: a view may lie below
+  sign-off (pessimistic) by at most 0.15 ns and above it (optimistic) by at
+  most 0.02 ns. A port that only one session times fails, unless the mode's
+  own SDC bounds it inside the chip, as above.
+* ``check-spef`` (``scripts/check_spef.py``) compares the hand-off SPEF net
+  by net with sign-off's parasitics at the typical corner: every routed net
+  present in both, total capacitance and total resistance each within 1%.
+  A net of the DEF without a wire and without parasitics fails, with its
+  connections named; a port's net that only joins the port to the pad pin
+  under it is counted instead.
+* ``view-timing-faults`` plants a copy of the ``func`` slow view with the
+  setup tables of ``pix_in_data[3]`` raised by 0.2 ns, and one with them
+  lowered by 0.2 ns, and fails unless the timing check fails at that port
+  on each.
+
+Margins of the views
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's views, from ``make eco2-view-checks`` in run v1 (the least
+slack of any port in the view session, and the largest difference of a port
+from sign-off; negative is pessimistic):
 
 .. list-table::
    :header-rows: 1
 
-   * - budget
-     - slow
-     - typical
-     - fast
-   * - sensor bus setup
-     - 3.35 ns
-     - 3.47 ns
-     - 3.58 ns
-   * - sensor bus hold
-     - 0.21 ns
-     - 0.52 ns
-     - 0.71 ns
-   * - host bus setup
-     - 0.28 ns
-     - 2.40 ns
-     - 3.55 ns
-   * - host bus hold
-     - 2.35 ns
-     - 0.89 ns
-     - 0.13 ns
-   * - ``tdi`` and ``tms`` setup
-     - 15.43 ns
-     - 16.50 ns
-     - 17.12 ns
-   * - ``tdi`` and ``tms`` hold
-     - 0.82 ns
-     - 0.49 ns
-     - 0.34 ns
-   * - ``tdo`` late
-     - 8.48 ns
-     - 13.65 ns
-     - 16.33 ns
-   * - ``tdo`` early
-     - 4.97 ns
-     - 2.85 ns
-     - 1.78 ns
+   * - mode, corner
+     - setup: least margin
+     - setup: largest difference
+     - hold: least margin
+     - hold: largest difference
+   * - ``func`` slow
+     - 0.274 ns (host bus)
+     - -0.037 ns (``tdo``)
+     - 0.204 ns (sensor bus)
+     - -0.030 ns (``scan_in``)
+   * - ``func`` typical
+     - 2.292 ns (host bus)
+     - -0.031 ns (``tdo``)
+     - 0.437 ns (``scan_in``)
+     - -0.020 ns (``scan_in``)
+   * - ``func`` fast
+     - 3.379 ns (host bus)
+     - -0.023 ns (``tdo``)
+     - 0.201 ns (host bus)
+     - -0.023 ns (``scan_in``)
+   * - ``shift`` slow
+     - 7.307 ns (``scan_out``)
+     - -0.055 ns (``scan_out``); most optimistic +0.013 ns (``tms``)
+     - 0.327 ns (``scan_in``)
+     - -0.052 ns (``scan_out``)
+   * - ``shift`` typical
+     - 12.756 ns (``scan_out``)
+     - -0.040 ns (``scan_out``)
+     - 0.203 ns (``scan_in``)
+     - -0.037 ns (``tms``)
+   * - ``shift`` fast
+     - 15.684 ns (``scan_out``)
+     - -0.033 ns (``scan_out``)
+     - 0.164 ns (``scan_in``)
+     - -0.027 ns (``scan_out``)
+   * - ``bist``, each corner
+     - as ``func``
+     - as ``func``
+     - as ``func``
+     - as ``func``
 
-Sign-off, which adds the clock uncertainty and credits the common clock
-path, gave 0.28 ns of host bus setup at the slow corner and 0.21 ns of host
-bus hold at the fast one.
+510 port checks were compared and all lie within the bounds (-0.055 to
++0.013 ns); 144 are bounded inside the chip and listed above. The timing
+session of the layout matched sign-off's table at all 74 (slow and fast) or
+75 (typical) ports that it gives in ``func`` and ``bist``, and 65 in
+``shift``. The SPEF check compared 36,804 nets, none more than 0.0000%
+apart, with no net of the DEF left without parasitics.
 
-The views were made by ``make views check-views`` from the build of run f6
-(commit 98426a5), after its sign-off run, with ``JUDGED`` set so that no
-step of the layout could run again. Their margins equal those of the table,
-which came from an earlier copy of the same layout (the same final DEF,
-SHA-256 ``1edf45bad359...``). All 11 checks passed. With the pin ``tdo``
-removed from a copy of the LEF, the LEF check failed (``pins missing
-['tdo']``) and the command exited 1.
+The derate file is what passes. Read without any derate, the same views
+were optimistic at 180 port checks, by up to +0.634 ns (``scan_out[0]``
+setup, shift, slow); with sign-off's ±5% on every arc, the forwarded clock
+included, they were pessimistic at 108, by up to -0.378 ns (host bus setup
+at the slow corner, the clock reconvergence credit and the board driver's
+spread counted against the chip). Release 1.1's func views, read as its
+notes said (±5% on every arc), gave -0.110 ns of host bus setup at the slow
+corner against sign-off's +0.278 ns, and ``tdo`` 3.42 ns too pessimistic in
+setup and 2.11 ns too optimistic in hold; its func and bist hand-off SDCs
+named 256 cells and one pin inside the chip, which a reader of the views
+cannot resolve. These runs are
+in runs/v1_views.rst.
 
 Not checked
 ~~~~~~~~~~~
 
-* The Liberty views' arcs beyond the port budgets: clock tree paths, pulse
+* The Liberty views' arcs beyond the port checks: clock tree paths, pulse
   widths, minimum periods, pin capacitances and limits. The output pads'
   ``max_capacitance`` (0.66 to 6.5 pF) lies below the 10 pF board load,
   which sign-off accepts for the pads under ``[[timing.macro_pin]]``.
-* Scan ports in shift mode. In functional mode ``scan_out`` is held low and
-  ``scan_in`` reaches only the heads of the chains, so none of the 16 scan
-  ports has an arc against ``tck``. The shift and BIST modes have no timing
-  view.
-* The values of the SPEF. Seven nets driven by repair buffers have no load
-  and no wire (``net1208``, for example), so they have no parasitics.
+* The derate factors of the forwarded clock at another board driver than
+  ``sg13g2_buf_4``: they were taken with sign-off's, and the check times the
+  views with the same.
+* Timing of the views in a timer other than the place-and-route tool's; the
+  derate file uses only ``set_timing_derate -cell_delay -data|-clock`` on
+  one instance.
 * The layout and the netlist beyond the points above. Design rules, LVS and
   equivalence are sign-off's.
 * The SRAMs' fast views, which the kit characterizes at -55 °C, in a corner

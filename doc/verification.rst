@@ -804,7 +804,7 @@ Checks on the netlist and layout
 Four scripts check what sign-off does not measure. They run on the latest
 netlist and layout (``build/pnr/6_final.v`` and ``6_final.def`` once they
 exist, else ``3_3_detail_place.v`` and ``.odb``; ``make signoff`` gives them
-ECO 1's, ``build/eco1/pnr``) and exit with 1 on any
+ECO 2's, ``build/eco2/pnr``) and exit with 1 on any
 failure or when a step cannot run. Every simulation is four-state, starts
 from X and uses the kit's cell models, without timing but in
 ``reset-edges``, which needs the routed database, ``6_final.v`` and
@@ -898,3 +898,20 @@ on a synchronizer's first stage; ``constraints/check_constraints.tcl`` on a
 constraint that matches nothing and on an untimed endpoint; the
 equivalence proof on a netlist with two flop inputs swapped; and the
 model's self-checks on one wrong CORDIC angle constant.
+
+Since release 1.2, ``make signoff`` also runs ``check-unloaded`` on ECO 2's
+final database (no cell but a physical-only one with an output that drives
+nothing; runs/h1_eco2.rst) and ``eco2-view-checks`` on its hand-off views:
+``check-views``, ``check-view-timing`` (every view timed as its reader would,
+each port's setup and hold slack within -0.15 and +0.02 ns of sign-off's),
+``check-spef`` (every routed net's capacitance and resistance within 1% of
+sign-off's typical parasitics) and ``view-timing-faults``
+(doc/integration.rst). Each was seen to fail on a bad input:
+``check-unloaded`` on release 1.1's final database (seven cells);
+``check-view-timing`` on a view with one setup table raised by 0.2 ns and on
+one with it lowered by 0.2 ns, on the views read without their derates and
+with sign-off's on every arc, and on release 1.1's views; ``check-spef`` on
+release 1.1's SPEF (33,766 nets beyond 1%) and on a SPEF of release 1.1's
+database with seven nets without wires; ``check-views`` on views without
+arcs for ports that their mode does not use before those were named (run
+v1).

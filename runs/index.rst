@@ -199,3 +199,21 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 655,220 cells
+   * - :doc:`h1 <h1_eco2>`
+     - 24f72c4
+     - ECO 2 on release 1.1's final database, whole sign-off run: all passed but ``record`` (no rows yet); then a run with ``--record``
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 654,739 cells
+   * - :doc:`v1 <v1_views>`
+     - 9e85f91
+     - views of every mode on ECO 2's build, checked against its sign-off run: timing of nine views, SPEF, planted faults
+     - +0.274 (host bus, view)
+     - not run
+     - +0.164 (``scan_in``, shift view, fast)
+     - not run
+     - not run
+     - 654,739 cells

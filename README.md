@@ -11,15 +11,13 @@ depth. Results leave on an 8-bit bus of the same format at one pixel every four
 clocks of the 100 MHz pixel clock. The chip is one flat level, `felsite_chip`,
 with its 67-pad ring, 14 SRAM macros and about 25,000 logic cells.
 
-<img src="doc/images/routed.png" width="420" alt="routed chip"> <img src="doc/images/congestion.png" width="380" alt="estimated routing congestion of the core">
+<img src="doc/images/routed.png" width="420" alt="routed chip">
 
-The left picture is the routed chip of release 1.1 (runs f8 and f9): eleven line-buffer banks in
+The routed chip of release 1.2 (ECO 2, run h1): eleven line-buffer banks in
 face-to-face pairs along the west and east core edges, the statistics and
 field macros at the north of the spine, the logic in the spine, the pad ring
-with its bond pads. The right one is the estimated routing congestion of the
-same placement; its horizontal band across the middle channels and the open
-space under the east column are explained in
-[doc/floorplan.rst](doc/floorplan.rst), beside a placement density picture.
+with its bond pads. The estimated routing congestion and placement density
+of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
@@ -88,11 +86,11 @@ scripts, constraints, checks and documents. The outline is fixed with it.
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-accurate reference model |
 | `tests/` | the top-level bench (`tb/`), unit benches (`unit/`), SRAM simulation models (`models/`), the case generator and its cases (`cases/`) |
-| `constraints/` | one SDC a mode (`func`, `shift`, `bist`), by clock and interface |
+| `constraints/` | one SDC a mode (`func`, `shift`, `bist`), by clock and interface; in `handoff/`, each mode at the chip's boundary for a reader of the views |
 | `flow/` | floorplan, pad ring, grid, scan, placement, clock tree, repair, routing, ECO, finishing and hand-off stages, and their settings |
-| `eco/` | ECO 1 of release 1.0, the north banks' periphery straps, as a script on its routed database |
-| `scripts/` | the floorplan and scan check, scan shift and reset simulations, the current-density check |
-| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1, and the variant `-bist` of each), the locked limits and the pending list |
+| `eco/` | ECO 1 of release 1.0 (the north banks' periphery straps, on its routed database) and ECO 2 of release 1.1 (the cells that drive nothing removed, on its final database), with the query for such cells |
+| `scripts/` | the floorplan and scan check, scan shift and reset simulations, the current-density check, the checks of the hand-off views, their timing against sign-off and the SPEF |
+| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1, ECO 2, and the variant `-bist` of each), the locked limits and the pending list |
 | `doc/` | specification, interface, units, test, floorplan, verification, integration and the design review |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -107,10 +105,12 @@ command (the project's sign-off) and the four tools that
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
-| `make` | every result: the filled GDS, the database that sign-off reads and the hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | the whole sign-off of release 1.0's layout and of ECO 1 with the release bars, the BIST variant's power and drop, and the project's own checks on ECO 1 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table), which may not rebuild what sign-off judged |
+| `make` | every result: the filled GDS and the database that sign-off reads of release 1.0's layout, ECO 1 and ECO 2, and the hand-off views of each (LEF, Liberty for each mode at three corners with their derates, netlist, SPEF, SDC a mode) in `build/views`, `build/eco1/views` and `build/eco2/views` |
+| `make signoff` | release 1.2's sign-off: the whole run of ECO 2 with the release bars, its BIST variant's power and drop, and the project's own checks on ECO 2 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table, no cell that drives nothing, the views and their timing and SPEF against sign-off), which may not rebuild what sign-off judged. The verdicts of release 1.0's layout and of ECO 1 stay with their commits (`make signoff` at 98426a5 and at 4e53998); their databases are built here, since ECO 2 starts from them |
 | `make check-views` | the hand-off views and their checks |
-| `make eco1`, `make eco1-views` | ECO 1 on release 1.0's routed database, its filled GDS and database in `build/eco1/final`, and its hand-off views and their checks in `build/eco1/views` (`make` builds both) |
+| `make eco1`, `make eco1-views` | ECO 1 on release 1.0's routed database, its filled GDS and database in `build/eco1/final`, and its hand-off views in `build/eco1/views` |
+| `make eco2`, `make eco2-views`, `make eco2-view-checks` | ECO 2 on release 1.1's final database, its filled GDS and database in `build/eco2/final`, its hand-off views, and their checks against its sign-off run (`build/signoff/felsite_chip-eco2`) |
+| `make check-unloaded` | no cell of the final database of ECO 2 (or of `CHECK_DB`) with an output that drives nothing |
 | `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
 | `make model` | the model's self-checks and the cases the bench plays |
@@ -138,7 +138,19 @@ stamps and manifest stay in its own folder.
   can free the line buffer, the SRAM wrappers and the BIST controller one
   clock before the datapath. Nothing differs at the pins, and the first
   access is still taken as specified.
-- The hand-off Liberty views carry no on-chip variation and no arcs for the
-  scan ports, and the SPEF's values are not checked (doc/integration.rst).
+- A reader of the views must apply the derate file beside each view; its
+  factors for the forwarded clock (about 1.0) were taken with sign-off's
+  board driver, and another driver on `pix_in_clk` is not checked. The view
+  timing check's most optimistic port is `tms` setup in shift mode at the
+  slow corner, +0.013 ns against the bound of +0.02 ns (run v1).
+- The views cannot carry the bounds that sign-off sets inside the chip with
+  `set_max_delay -ignore_clock_latency` (the resets, `scan_in` outside shift
+  mode, the sensor and host buses in shift mode). The hand-off SDCs leave
+  those 144 port checks out, and their slack is sign-off's alone
+  (doc/integration.rst).
+- The layout of the next build still leaves the cells that ECO 2 removed:
+  the scan stitch's cleanup removes only ties and buffers on the pads' old
+  nets. The fix is written in runs/h1_eco2.rst and not applied to the
+  released stages.
 - Sign-off's reading of a DEF leaves out the pad and bond-pad abstracts outside
   an early run, so the flow gives it a database written by OpenROAD instead.
