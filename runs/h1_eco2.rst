@@ -166,8 +166,10 @@ The whole run on the build of this session (commit 24f72c4 for the ECO,
          error run: runs/signoff.csv has no row for felsite_chip-eco2: run once with --record, and commit it
    SIGNOFF FAIL felsite_chip-eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-A second whole run with ``--record`` wrote the rows of
-``felsite_chip-eco2`` into ``runs/signoff.csv``. Figures against release
+A second whole run with ``--record`` (``-j 6``, 42 minutes) gave
+``SIGNOFF PASS felsite_chip-eco2: 30 passed; not applicable: rebuilt,
+levels, faults, record`` and wrote the 18 rows of ``felsite_chip-eco2``
+into ``runs/signoff.csv``. Figures against release
 1.1 (f9):
 
 .. list-table::
@@ -176,7 +178,13 @@ A second whole run with ``--record`` wrote the rows of
    * - figure
      - release 1.1 (f9)
      - ECO 2 (h1)
-   * - cells removed, added, moved (frozen)
+   * - outputs that drive nothing (``check-unloaded``)
+     - 7
+     - 0
+   * - cells that serve no function (the removed tie tree and chain)
+     - 60
+     - 0
+   * - cells removed, added, moved (frozen, against the start database)
      - 0, 0, 0
      - 60, 0, 0
    * - nets rerouted (frozen, against the start database)

@@ -35,3 +35,21 @@ felsite_chip-eco1,setup_slack_ns,0.277947
 felsite_chip-eco1,synth_cells,27074
 felsite_chip-eco1,timed_endpoints,51181
 felsite_chip-eco1,wire_length_um,2.79092e+06
+felsite_chip-eco2,bench_clocks_per_pixel,4
+felsite_chip-eco2,bench_cycles,70625
+felsite_chip-eco2,bench_latency_excess_clocks,47
+felsite_chip-eco2,bench_march_end_ns,106765
+felsite_chip-eco2,bench_march_start_ns,4355
+felsite_chip-eco2,cell_area_um2,654739
+felsite_chip-eco2,core_area_um2,7.15694e+06
+felsite_chip-eco2,die_area_um2,1.14739e+07
+felsite_chip-eco2,excepted_endpoints,6666
+felsite_chip-eco2,exceptions,23
+felsite_chip-eco2,hold_slack_ns,0.10883
+felsite_chip-eco2,max_delays_ns,70
+felsite_chip-eco2,period_ns,10
+felsite_chip-eco2,power_mw,52.4934
+felsite_chip-eco2,setup_slack_ns,0.277947
+felsite_chip-eco2,synth_cells,27074
+felsite_chip-eco2,timed_endpoints,51181
+felsite_chip-eco2,wire_length_um,2.78479e+06
