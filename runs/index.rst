@@ -217,3 +217,12 @@ areas are the placed cell and macro area over the core.
      - not run
      - not run
      - 654,739 cells
+   * - :doc:`f10 <f10_release>`
+     - 6cd8f60
+     - make signoff from a clean checkout and an empty build, ECO 2 with the release bars, SIGNOFF PASS, every own check and the views' checks passing: release 1.2
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 654,739 cells

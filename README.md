@@ -21,47 +21,59 @@ of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
-**Release 1.1 is commit 4e53998, and it is signed off.** It is release 1.0's
-layout after ECO 1, which widens the periphery supply straps of the four
-north line-buffer banks on the routed database (a metal change of the grid
-and 80 rerouted signal nets; no cell, port or pin moved). Its whole
-`make signoff THREADS=8` from an empty build (run f9) applied the release
-bars to both layouts side by side and gave
-`SIGNOFF PASS felsite_chip-eco1: 31 passed` for release 1.1 and
-`SIGNOFF PASS felsite_chip: 30 passed` for release 1.0's layout, whose
-database and GDS sums equal those of f6. The BIST variant's power and drop
-passed, and so did every own check on release 1.1's layout: scan shift,
-four-state reset, resets close to a clock edge with the layout's delays,
-current density in the workload and in BIST, floorplan and pad table.
-`signoff/pending` is empty. The RTL is frozen at commit 735aa55 and is the
-same in both releases. Later commits change only documents, run records and
-the tools notes.
+**Release 1.2 is commit 6cd8f60, and it is signed off.** It is release 1.1's
+layout after ECO 2, which removes the 60 cells whose outputs drove nothing (a
+tie cell and the repair buffers left on its net to the `scan_out` pads, and
+one repair inverter toward a scan input, all left by the scan stitch), fills
+their sites and routes again the one net that lost a load (runs/h1_eco2.rst).
+Its hand-off views now cover every mode: nine Liberty views (`func`,
+`shift`, `bist` at three corners) with the derates that their reader applies,
+boundary SDCs, and a SPEF extracted as sign-off extracts it, each checked
+against sign-off (runs/v1_views.rst, doc/integration.rst). Its whole
+`make signoff THREADS=8` from a clean checkout with an empty build (run f10)
+gave `SIGNOFF PASS felsite_chip-eco2: 31 passed` with the release bars; the
+BIST variant's power and drop passed, and so did every own check on ECO 2's
+layout: scan shift, four-state reset, resets close to a clock edge with the
+layout's delays, current density in the workload and in BIST, floorplan, pad
+table, no cell that drives nothing, and the views with their timing check
+against sign-off, the SPEF check and the planted faults. `make signoff` at
+this release judges ECO 2 only: the verdicts of release 1.0's layout and of
+release 1.1 are those of their commits, and their databases are built because
+ECO 2 starts from them. `signoff/pending` is empty. The RTL is frozen at
+commit 735aa55 and is the same in all three releases.
 
-**Release 1.0 is commit 98426a5** (runs f6 and f7); `make signoff` at that
+**Release 1.1 is commit 4e53998** (run f9): release 1.0's layout after ECO 1,
+which widens the periphery supply straps of the four north line-buffer banks
+(`SIGNOFF PASS felsite_chip-eco1: 31 passed`).
+
+**Release 1.0 is commit 98426a5** (runs f6 and f7). `make signoff` at either
 commit rebuilds its database and verdict.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f9, 4e53998 |
-| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f9, 4e53998 |
-| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f9, 4e53998 |
-| tdo board load | 9 pF | within the pad's tables | f9, 4e53998 |
-| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f9 |
-| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f9 |
-| logic cells | about 25,400, ceiling 50,800 | 25,386 | f9, 4e53998 |
-| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f9, 4e53998 |
-| static drop at the workload (22.5 mW core, 52.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.20% (VDD), 0.25% at 1.25 times | f9 (sign-off's `ir` and own `power-density`) |
-| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f9 (`ir` of the variant `-bist` and own `power-density`) |
-| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | workload: 37.1% (VSS rail via stacks), 53% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f9, own `power-density` on sign-off's currents |
-| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f9, 4e53998 |
-| layout against release 1.0 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept | 0 changes, 80 nets rerouted (frozen 8 of 8) | f9, 4e53998 |
-| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on each layout | f9, 4e53998 |
-| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f9, 4e53998 |
-| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f9, own `reset-edges` |
-| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f9, own checks |
-| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f9, own checks |
+| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f10, 6cd8f60 |
+| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f10, 6cd8f60 |
+| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f10, 6cd8f60 |
+| tdo board load | 9 pF | within the pad's tables | f10, 6cd8f60 |
+| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f10 |
+| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f10 |
+| logic cells | about 25,400, ceiling 50,800 | 25,386 | f10, 6cd8f60 |
+| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f10, 6cd8f60 |
+| static drop at the workload (22.5 mW core, 52.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.20% (VDD), 0.25% at 1.25 times | f10 (sign-off's `ir` and own `power-density`) |
+| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f10 (`ir` of the variant `-bist` and own `power-density`) |
+| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | workload: 37.1% (VSS rail via stacks), 53% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f10, own `power-density` on sign-off's currents |
+| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f10, 6cd8f60 |
+| layout against release 1.1 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept, but the cells that drive nothing | 60 cells removed, each listed under `except`; 0 added, resized or moved; 54 nets changed (frozen 9 of 9) | f10, 6cd8f60 |
+| every cell serves the function | no cell with an output that drives nothing | 0 of 267,287 instances (7 in release 1.1, 60 cells with the ones that drove only them) | f10, own `check-unloaded` |
+| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | f10, own `check-view-timing` |
+| hand-off SPEF | every routed net within 1% of sign-off | 36,804 nets, 0.0000% | f10, own `check-spef` |
+| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | f10, 6cd8f60 |
+| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f10, 6cd8f60 |
+| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f10, own `reset-edges` |
+| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f10, own checks |
+| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f10, own checks |
 
-Figures are from `signoff run signoff/felsite_chip_eco1.toml` unless the run
+Figures are from `signoff run signoff/felsite_chip_eco2.toml` unless the run
 names the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
 the worst paths of every mode and corner in
 [runs/f5_worst_paths.rst](runs/f5_worst_paths.rst) (f5 and f6 have the same
@@ -124,7 +136,7 @@ stamps and manifest stay in its own folder.
 
 - The margin of the grid in memory BIST is small: the worst VDD Via4 array of
   a north bank's periphery takes 92% of the current-density bar at 1.25
-  times the BIST power, and the worst VSS one 84% (runs g1, f8, f9). BIST draws
+  times the BIST power, and the worst VSS one 84% (runs g1, f8, f9, f10). BIST draws
   5.3 times the workload's core power, and its figures rest on the SRAMs'
   typical Liberty and abstracts.
 - The status packet of a frame is replaced by the next frame's when that frame
