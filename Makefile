@@ -19,7 +19,7 @@ SETTINGS = flow/settings.tcl
 .PHONY: manifest pictures all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: views $(FINAL_DB) eco1-views eco2-views
+all: views $(FINAL_DB) eco1-views eco2-views eco3-views
 
 # design files
 $(BUILD)/design.mk: $(DESIGN) FORCE
@@ -146,6 +146,7 @@ $(FINAL_DB): $(STAMPS)/final_db.sha
 include flow/views.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 # The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
 # every file still has the sum written here, so it judges one build.
@@ -159,29 +160,29 @@ manifest: $(MANIFEST)
 	@sha256sum --quiet -c $(MANIFEST) || { echo "$(BUILD) holds files of another build"; exit 1; }
 	@echo "manifest: $$(wc -l < $(MANIFEST)) files of $(BUILD) match"
 
-# The whole sign-off from a clean checkout, for release 1.2: ECO 2 on release 1.1's final layout with the release
-# bars, and its BIST variant beside it. Their figures must lie within 2% of runs/signoff.csv. The verdicts of release
-# 1.0's layout and of ECO 1 (release 1.1) stay with their commits; their databases are built here all the same, since
-# ECO 2 starts from them. The project's own checks then judge ECO 2's layout and its hand-off views.
+# The whole sign-off from a clean checkout, for release 1.3: ECO 3 on release 1.2's final layout with the release
+# bars, and its BIST variant beside it. Their figures must lie within 2% of runs/signoff.csv. The verdicts of the
+# earlier releases stay with their commits; their databases are built here all the same, since each ECO starts from
+# the one before. The project's own checks then judge ECO 3's layout and its hand-off views.
 # JUDGED stops every step from running again, so that an edit made during the run fails the own checks
 # instead of rebuilding the layout under them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-signoff: eco2-manifest eco2-views
+signoff: eco3-manifest eco3-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(ECO2_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO2_OUT) \
-	  > $(SIGNOFF_LOGS)/$(TOP)-eco2.log 2>&1 & eco=$$!; \
-	signoff run $(ECO2_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO2_OUT)-bist \
-	  > $(SIGNOFF_LOGS)/$(TOP)-eco2-bist.log 2>&1 & bist=$$!; \
+	signoff run $(ECO3_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO3_OUT) \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco3.log 2>&1 & eco=$$!; \
+	signoff run $(ECO3_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO3_OUT)-bist \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco3-bist.log 2>&1 & bist=$$!; \
 	wait $$eco || status=1; wait $$bist || status=1; \
-	for log in $(TOP)-eco2 $(TOP)-eco2-bist; do echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
-	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO2_PNR) SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_OUT) || status=1; \
+	for log in $(TOP)-eco3 $(TOP)-eco3-bist; do echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO3_PNR) SIGNOFF_CONFIG=$(ECO3_CONFIG) SIGNOFF_OUT=$(ECO3_OUT) || status=1; \
 	$(MAKE) check-floorplan JUDGED=1 || status=1; \
-	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO2_DB) FINAL_GDS=$(ECO2_GDS) || status=1; \
-	$(MAKE) check-unloaded JUDGED=1 || status=1; \
-	$(MAKE) eco2-view-checks JUDGED=1 || status=1; \
-	$(MAKE) manifest eco1-manifest eco2-manifest JUDGED=1 || status=1; exit $$status
+	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO3_DB) FINAL_GDS=$(ECO3_GDS) || status=1; \
+	$(MAKE) check-unloaded JUDGED=1 CHECK_DB=$(ECO3_DB) || status=1; \
+	$(MAKE) eco3-view-checks JUDGED=1 || status=1; \
+	$(MAKE) manifest eco1-manifest eco2-manifest eco3-manifest JUDGED=1 || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)
@@ -194,6 +195,8 @@ model:
 # what CI runs
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) eco3-sources
+	signoff run $(ECO3_CONFIG) -D build=$(BUILD) -j $(THREADS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco3
 	$(MAKE) place
 	$(MAKE) place-report
 	$(MAKE) check-constraints
@@ -202,6 +205,6 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
 	$(MAKE) reset-xcheck
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 FORCE:

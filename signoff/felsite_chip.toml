@@ -1,6 +1,7 @@
 # the variant -bist takes its power workload from the march of memory BIST
 include = ["signoff/felsite_chip.limits.toml", "signoff/felsite_chip.common.toml", "signoff/felsite_chip$variant.power.toml"]
 name = "felsite_chip$variant"
+design = "design.json"
 
 # the build folder that every file below comes from; make passes its own with -D build=FOLDER
 [vars]

@@ -1,6 +1,7 @@
 # release 1.0's layout with the north banks' periphery straps widened on the routed database
 include = ["signoff/felsite_chip.limits.toml", "signoff/felsite_chip.common.toml", "signoff/felsite_chip$variant.power.toml"]
 name = "felsite_chip-eco1$variant"
+design = "design.json"
 
 [vars]
 build = "build"

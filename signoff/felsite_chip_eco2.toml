@@ -1,6 +1,7 @@
 # release 1.1's layout with the cells whose outputs drive nothing removed on its final database
 include = ["signoff/felsite_chip.limits.toml", "signoff/felsite_chip.common.toml", "signoff/felsite_chip$variant.power.toml"]
 name = "felsite_chip-eco2$variant"
+design = "design.json"
 
 [vars]
 build = "build"
