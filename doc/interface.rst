@@ -122,7 +122,10 @@ high. Sync codes are four beats:
 1 for EAV, V is 1 on blanking lines and F is 1 on the SAV and EAV of the
 first row of a frame. A code whose halves differ or whose protection bits
 are wrong is ignored and sets the protection error of the frame's status.
-The receiver looks for the preamble at every beat. Every data and packet
+An ignored EAV leaves its line open, so the fall of ``pix_in_valid`` after
+it also sets the valid-gap error. The receiver looks for the preamble at
+every beat. ``pix_in_valid`` may also be high between an EAV and the next
+SAV. Those beats are ignored, apart from that search. Every data and packet
 beat differs from 0x0000 and 0xFFFF.
 
 .. list-table:: Raw pixel word, four beats, beat 0 first
@@ -280,15 +283,17 @@ the SAV of the input line that it belongs to.
    * - 2
      - frame count 13:7
    * - 3
-     - ``C``, the frame's width in tiles
+     - ``C``, the pixel count of row 0 divided by 8 and rounded down, at
+       most 127
    * - 4
-     - ``T``, its height in tiles (rows beyond 480 not counted)
+     - ``T``, the number of rows divided by 8 and rounded down (rows beyond
+       480 not counted)
    * - 5
      - errors: bit 0 protection, 1 width mismatch, 2 illegal geometry,
        3 packet, 4 valid gap
    * - 6
-     - register writes carried out from the end of the previous frame to
-       the end of this one, mod 128
+     - writes to the registers of the table above carried out from the end
+       of the previous frame to the end of this one, mod 128
 
 Bytes 1 to 6 are guarded as result bytes (seven payload bits each). The
 frame count is the frame's own number: frames are counted from 1 after

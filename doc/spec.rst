@@ -335,7 +335,8 @@ For every input line ``n`` the formatter sends one output line, the replay
 of input line ``n - 16``. A replay of an active row of an accepted frame is
 an active output line with ``W`` results; every other replay is an output
 blanking line. The output line has the SAV and EAV codes of the replayed
-line (F on row 0, V on blanking lines). An output blanking line that
+line. Its SAV and EAV codes have F = 1 only on row 0 of an accepted frame,
+and V = 1 on every output blanking line. An output blanking line that
 replays the first line after a frame's last row (an accepted or rejected
 frame) carries that frame's status packet when ``CONTROL.status`` is 1.
 Output lines have the input's line period, so the host sees one output line
@@ -356,7 +357,8 @@ Configuration packets arrive in blanking lines and write the master
 registers at once. Pass one, the smoother and pass two each take a shadow
 copy of the registers that they use when they start a frame: pass one at
 the SAV of row 0, the smoother when it starts field row 0 (line 15 of the
-frame) and pass two when it starts the replay of row 0 (line 16). Because a
+frame) and pass two when it starts the replay of row 0 (line 16). Pass two
+also takes its copy at the replay of a rejected frame's row 0. Because a
 frame has at least 16 rows and packets arrive only in blanking lines, all
 three copies of a frame hold the same values, and the last lines and field
 rows of a frame are finished with that frame's settings while a packet for

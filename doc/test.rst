@@ -268,7 +268,8 @@ once no BIST read is left in a wrapper. The functional datapath leaves reset
 two edges later, through its own reset synchronizer, and its receiver waits
 for the next frame start. A request that falls during a run aborts it. After
 a pixel reset with the request still high, a new run starts from the
-beginning.
+beginning, and bist_active rises at the fifth pixel clock edge after
+``rst_n`` rises.
 
 JTAG TAP
 --------
