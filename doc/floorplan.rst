@@ -338,6 +338,16 @@ and one repair inverter toward a scan input, which the scan stitch left
 behind (runs/h1_eco2.rst). Their sites hold fill cells, one net lost a load
 and was routed again, and no other cell, pin or strap moved.
 
+ECO 3 (``eco/functional_patch.tcl``, release 1.3) gives the register that
+loads pass two's shadow copy (``u_core.u_p2t.load_pass2``) its new next
+state on release 1.2's final layout. Its cone of 20 cells, taken from the
+resynthesized RTL, stands in a column at x = 1,537 to 1,579 um, y = 809 to
+1,769 um, between the receiver's line-time register (y = 748 to 779 um) and
+the line history of ``u_p2t`` (y = 1,576 to 1,762 um). The one gate of the
+old cone that then fed nothing was removed, the fill cells were placed again
+around the new cells, and 46 nets were routed again. No other cell moved
+(runs/h2_eco3.rst).
+
 The ring has one layer a side, so the TopMetal2 straps end on the TopMetal1
 side rings through vias. Each of the 12 core supply pads has a 65 um strap of
 its own. A VDD pad is joined from its TopMetal2 pin over the pad's VSS rail to

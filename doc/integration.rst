@@ -80,16 +80,19 @@ field is 0 and must be set to the owner's JEDEC code before tape-out.
 Power
 -----
 
-The core takes 22.5 mW at the workload (sign-off's 52.5 mW less 30.0 mW in
-the pads) and 120.0 mW in memory BIST (132.4 mW less 12.4 mW), 103.8 mW of
-it in the fourteen SRAMs, over 12 supply pads, two VDD and two VSS on each
-of the west, north and east edges. Both are sign-off figures of release 1.1
-(ECO 1) in run f8: the workload from the whole run of
-``signoff/felsite_chip_eco1.toml``, BIST from its variant ``-bist``, whose
-power workload is the gate-level run ``test=mbist`` in mode ``bist``,
-counted over the march of its first run (4,355 to 106,765 ns, all 14 macros
-accessed every clock). The drop is static, with ideal supplies at the pads'
-core-side pins. The pads, bond wires and package are not part of it.
+The core takes 25.9 mW at the peak workload (sign-off's 60.5 mW less 34.6 mW
+in the pads) and 120.0 mW in memory BIST (132.4 mW less 12.4 mW), 103.8 mW
+of it in the fourteen SRAMs, over 12 supply pads, two VDD and two VSS on
+each of the west, north and east edges. Both are sign-off figures of release
+1.3 (ECO 3) in run h2. The peak workload is the stretch of the gate-level run
+``test=workload`` in which both passes work on frame rows, from
+``peak_start_ns`` to ``peak_end_ns`` that the bench prints (496,735 to
+590,175 ns, rows 16 to 31 of the third frame); over the whole run the core
+takes 22.5 mW. BIST is the variant ``-bist``, whose power workload is the
+gate-level run ``test=mbist`` in mode ``bist``, counted over the march of
+its first run (4,355 to 106,765 ns, all 14 macros accessed every clock). The
+drop is static, with ideal supplies at the pads' core-side pins. The pads,
+bond wires and package are not part of it.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -99,12 +102,12 @@ core-side pins. The pads, bond wires and package are not part of it.
      - At 1.25 times
      - Where
    * - VDD, workload
-     - 2.36 mV (0.20%)
-     - 2.96 mV (0.25%)
+     - 2.59 mV (0.22%)
+     - 3.24 mV (0.27%)
      - filler row at (1152, 1758) um, centre of the spine
    * - VSS, workload
-     - 1.75 mV (0.15%)
-     - 2.19 mV (0.18%)
+     - 1.98 mV (0.17%)
+     - 2.48 mV (0.21%)
      - (1802, 1958) um, middle channel
    * - VDD, BIST
      - 8.27 mV (0.69%)
@@ -138,7 +141,7 @@ power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
      - VSS, BIST
    * - Metal1
      - 17.8%, 14.2% (cell pin)
-     - 17.2%, 13.8% (cell pin)
+     - 17.4%, 13.9% (cell pin)
      - 16.2%, 13.0% (cell pin)
      - 20.7%, 16.6% (cell pin)
    * - Metal2
@@ -148,57 +151,57 @@ power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
      - 0.7%, 0.6% (pad pin)
    * - Metal3
      - 0.2%, 0.2% (pad pin)
-     - 0.5%, 0.4% (pad pin)
+     - 0.6%, 0.5% (pad pin)
      - 1.1%, 0.9% (pad pin)
      - 2.0%, 1.6% (pad pin)
    * - Metal4
-     - 1.5%, 1.2% (macro pin)
-     - 1.5%, 1.2% (macro pin)
+     - 1.8%, 1.4% (macro pin)
+     - 1.7%, 1.4% (macro pin)
      - 8.9%, 7.1% (macro pin)
      - 10.3%, 8.2% (macro pin)
    * - Metal5
-     - 2.2%, 1.8% (macro strap)
-     - 2.3%, 1.8% (macro strap)
+     - 2.6%, 2.1% (macro strap)
+     - 2.7%, 2.2% (macro strap)
      - 12.8%, 10.2% (macro strap)
      - 14.9%, 11.9% (macro strap)
    * - TopMetal1
-     - 2.8%, 2.2% (ring)
-     - 2.2%, 1.8% (ring)
+     - 3.3%, 2.6% (ring)
+     - 2.5%, 2.0% (ring)
      - 16.8%, 13.4% (ring)
      - 12.1%, 9.7% (ring)
    * - TopMetal2
-     - 1.0%, 0.8% (ring)
-     - 1.6%, 1.3% (ring)
+     - 1.2%, 1.0% (ring)
+     - 1.8%, 1.4% (ring)
      - 5.7%, 4.6% (strap)
      - 10.0%, 8.0% (ring)
    * - Via1
-     - 32.7%, 26.2% (rail stack)
-     - 37.1%, 29.7% (rail stack)
+     - 33.7%, 27.0% (rail stack)
+     - 38.1%, 30.5% (rail stack)
      - 40.0%, 32.0% (rail stack)
      - 48.5%, 38.8% (rail stack)
    * - Via2
-     - 32.7%, 26.2% (rail stack)
-     - 37.1%, 29.7% (rail stack)
+     - 33.7%, 27.0% (rail stack)
+     - 38.1%, 30.5% (rail stack)
      - 40.1%, 32.1% (rail stack)
      - 48.5%, 38.8% (rail stack)
    * - Via3
-     - 32.7%, 26.2% (rail stack)
-     - 37.1%, 29.7% (rail stack)
+     - 33.7%, 27.0% (rail stack)
+     - 38.1%, 30.5% (rail stack)
      - 40.0%, 32.0% (rail stack)
      - 48.5%, 38.8% (rail stack)
    * - Via4
-     - 32.7%, 26.2% (rail stack)
-     - 37.1%, 29.7% (rail stack)
+     - 33.7%, 27.0% (rail stack)
+     - 38.1%, 30.5% (rail stack)
      - 64.3%, 51.4% (macro via)
      - 58.8%, 47.0% (macro via)
    * - TopVia1
-     - 6.0%, 4.8% (macro via)
-     - 7.4%, 5.9% (macro via)
+     - 7.0%, 5.6% (macro via)
+     - 8.6%, 6.9% (macro via)
      - 34.9%, 27.9% (macro via)
      - 47.7%, 38.2% (macro via)
    * - TopVia2
-     - 3.2%, 2.6% (pad via)
-     - 0.9%, 0.7% (ring via)
+     - 3.8%, 3.0% (pad via)
+     - 1.1%, 0.9% (ring via)
      - 20.5%, 16.4% (pad via)
      - 5.8%, 4.6% (ring via)
 
@@ -207,15 +210,15 @@ supply pins stand for the macros' own grid. Every figure is under the bar.
 The worst is a Via4 array on a ``VDD!`` stub of ``u_bank_9`` in BIST, at
 64.3% of the DC limit, 0.92 of the bar, after ECO 1 widened the north
 banks' periphery straps. On release 1.0's grid the same array carried
-105.2%, 1.50 of the bar (run b1). At the workload the worst is the VSS
-via stacks from the rails to the straps, at 53% of the bar.
+105.2%, 1.50 of the bar (run b1). At the peak workload the worst is the VSS
+via stacks from the rails to the straps, at 54% of the bar.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``views/`` of the build folder
-(``BUILD``); ``make eco2-views`` writes those of release 1.2 into
-``eco2/views/``. Every view is made from the final layout, the DEF
+(``BUILD``); ``make eco3-views`` writes those of release 1.3 into
+``eco3/views/``. Every view is made from the final layout, the DEF
 ``pnr/6_final.def`` from which the database that sign-off reads
 (``final/felsite_chip.odb``) is written. The place-and-route tool cannot
 read that database, so it reads the DEF with the same abstracts; the SPEF is
@@ -231,7 +234,7 @@ loaded and that mode's own constraints read.
      - how it is made
    * - ``final/felsite_chip.gds``
      - layout with seal ring and metal and Activ fill
-     - the final stage (``flow/finish.tcl``; for ECO 2, ``eco/stream.tcl``)
+     - the final stage (``flow/finish.tcl``; for ECO 2 and ECO 3, ``eco/stream.tcl``)
    * - ``views/felsite_chip.lef``
      - abstract: a 3205 by 3580 um block with 51 signal and 4 supply pins
        on the bond pads, obstructed over the whole die on Metal1 to
@@ -390,8 +393,8 @@ as integration would and fails on any view it cannot read.
        that slower than the fast one, at every point of the slow view's
        index
 
-``make eco2-view-checks`` runs these and three more on release 1.2, which
-read its sign-off run (``signoff/felsite_chip-eco2`` of the build folder):
+``make eco3-view-checks`` runs these and three more on release 1.3, which
+read its sign-off run (``signoff/felsite_chip-eco3`` of the build folder):
 
 * ``check-view-timing`` (``scripts/check_view_timing.py``) times each of the
   nine views as its reader would: the view as one cell in a board netlist
@@ -419,7 +422,7 @@ read its sign-off run (``signoff/felsite_chip-eco2`` of the build folder):
 Margins of the views
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's views, from ``make eco2-view-checks`` in run v1 (the least
+Release 1.3's views, from ``make eco3-view-checks`` in run h2 (the least
 slack of any port in the view session, and the largest difference of a port
 from sign-off; negative is pessimistic):
 
@@ -447,7 +450,7 @@ from sign-off; negative is pessimistic):
      - 0.201 ns (host bus)
      - -0.023 ns (``scan_in``)
    * - ``shift`` slow
-     - 7.307 ns (``scan_out``)
+     - 7.306 ns (``scan_out``)
      - -0.055 ns (``scan_out``); most optimistic +0.013 ns (``tms``)
      - 0.327 ns (``scan_in``)
      - -0.052 ns (``scan_out``)
@@ -457,7 +460,7 @@ from sign-off; negative is pessimistic):
      - 0.203 ns (``scan_in``)
      - -0.037 ns (``tms``)
    * - ``shift`` fast
-     - 15.684 ns (``scan_out``)
+     - 15.683 ns (``scan_out``)
      - -0.033 ns (``scan_out``)
      - 0.164 ns (``scan_in``)
      - -0.027 ns (``scan_out``)

@@ -191,8 +191,14 @@ that the last line of a case is replayed, and 256 idle clocks.
        the next SAV because its EAV has a wrong protection bit, a frame with
        a width mismatch in row 5, one with a gap in ``pix_in_valid`` in row
        17, and a code with halves that differ, a malformed pair to
-       ``GAIN_1`` and a write of ``GAIN_2`` with bit 6 at 0 before a last
-       normal frame
+       ``GAIN_1`` and a write of ``GAIN_2`` with bit 6 at 0 before a normal
+       frame. ECO 3's bench adds, first after the reset, ``CONTROL`` = 3 and
+       a rejected frame of one 48-pixel row, which must send no status
+       packet, and ``CONTROL`` = 7 before the frames above. At the end it
+       adds ``CONTROL`` = 3, a normal frame, ``CONTROL`` = 7 and, 20 lines
+       after that frame's end, a rejected frame of one 48-pixel row. Of
+       these two frames only the rejected one sends a packet (frame 8,
+       ``C`` 6, ``T`` 0, illegal geometry, one write)
    * - ``reset_pixel``
      - 64 wide, period 328
      - ``rst_n`` for 3 clocks in row 10 of the second frame, then two more
@@ -256,7 +262,9 @@ played in ``reset_tap`` and ``mbist``. ``jtag`` ends with the case
      - what it does and checks
    * - ``+test=workload``
      - every byte, ``clocks_per_pixel`` at most 4.0 and
-       ``latency_excess_clocks`` at most 64
+       ``latency_excess_clocks`` at most 64. ECO 3's bench also prints the
+       peak window of the power figures (``peak_start_ns``,
+       ``peak_end_ns``), and fails if the case has none
    * - ``+test=config``, ``+test=edge_480``, ``+test=edge_472``,
        ``+test=errors``
      - every byte and ``latency_excess_clocks``
@@ -858,12 +866,18 @@ of the simulation and from the spread of each asserted ``rst_n``, and the
 fast corner none. Both corners passed, with 103 and 69 releases, in less
 than a minute each.
 
-The workload's power is taken over the whole ``test=workload`` run and the
-BIST power over the march of the first run of ``test=mbist``, from
-``march_start_ns`` to ``march_end_ns``, which the bench prints. Once
-``6_final.def`` exists, both cases read sign-off's ``ir/VDD.current.csv``,
-``VSS.current.csv`` and ``power_mw``: the workload's from the whole run and
-BIST's from the run of the variant ``-bist``. Before that, currents come
+The workload's power is taken over the peak window of ``test=workload``,
+from ``peak_start_ns`` to ``peak_end_ns``, which ECO 3's bench prints: the
+longest stretch of input lines, the last of equal ones, in which a line and
+the line 16 before it are both rows of accepted frames, so that pass one
+and pass two both work at the full rate of their lines. In the workload
+case that is rows 16 to 31 of the third frame (input lines 85 to 100,
+496,735 to 590,175 ns). The BIST power is taken over the march of the first
+run of ``test=mbist``, from ``march_start_ns`` to ``march_end_ns``, which
+the bench prints too. Once ``6_final.def`` exists, both cases read
+sign-off's ``ir/VDD.current.csv``, ``VSS.current.csv`` and ``power_mw``:
+the workload's from the whole run and BIST's from the run of the variant
+``-bist``. Before that, currents come
 from the router's grid analysis of the placed database, with typical
 Liberty power from gate-level activity and sources on the supply pads'
 core-side TopMetal1 rails; without a clock tree, the switching power of
@@ -915,3 +929,20 @@ release 1.1's SPEF (33,766 nets beyond 1%) and on a SPEF of release 1.1's
 database with seven nets without wires; ``check-views`` on views without
 arcs for ports that their mode does not use before those were named (run
 v1).
+
+Since release 1.3, ``make signoff`` judges ECO 3, whose RTL and bench are
+release 1.2's with the patches in ``eco/`` (runs/h2_eco3.rst). Sign-off reads
+the patched copy through its design file (``eco3/src/design.json`` of the
+build folder), so its bench, coverage, mutants and gatesim checks run on the
+patched RTL, its ``equiv`` check compares the final netlist with the
+resynthesized patched RTL and its ``rtl`` check with the patched RTL itself.
+``make eco3-bench`` runs every bench run on the patched copy, and ``make ci``
+runs sign-off's design, bench, coverage and mutants checks on it. The
+patched ``errors`` run was seen to fail on release 1.2's RTL (the packet of
+the first rejected frame, byte 148); the generator raised on a model that
+takes pass two's copy only for accepted frames (no packet of frame 8) and
+on one that ignores ``CONTROL.status`` (a packet in output line 18); and the
+peak window failed on a case without one (``+test=workload
++case=extremes``). Release 1.2's RTL and bench, in
+``rtl/`` and ``tests/``, stay as they were released, and their runs in the
+table above still pass on them.

@@ -226,3 +226,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 654,739 cells
+   * - :doc:`h2 <h2_eco3>`
+     - 11215aa
+     - ECO 3 on release 1.2's final database (pass two's copy at every frame's row 0), power windowed on the peak workload, whole sign-off run with ``--record``: SIGNOFF PASS, 30 passed; own checks and views' checks passing
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 654,889 cells

@@ -13,7 +13,7 @@ with its 67-pad ring, 14 SRAM macros and about 25,000 logic cells.
 
 <img src="doc/images/routed.png" width="420" alt="routed chip">
 
-The routed chip of release 1.2 (ECO 2, run h1): eleven line-buffer banks in
+The routed chip of release 1.3 (ECO 3, run h2): eleven line-buffer banks in
 face-to-face pairs along the west and east core edges, the statistics and
 field macros at the north of the spine, the logic in the spine, the pad ring
 with its bond pads. The estimated routing congestion and placement density
@@ -21,59 +21,62 @@ of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
-**Release 1.2 is commit 6cd8f60, and it is signed off.** It is release 1.1's
-layout after ECO 2, which removes the 60 cells whose outputs drove nothing (a
-tie cell and the repair buffers left on its net to the `scan_out` pads, and
-one repair inverter toward a scan input, all left by the scan stitch), fills
-their sites and routes again the one net that lost a load (runs/h1_eco2.rst).
-Its hand-off views now cover every mode: nine Liberty views (`func`,
-`shift`, `bist` at three corners) with the derates that their reader applies,
-boundary SDCs, and a SPEF extracted as sign-off extracts it, each checked
-against sign-off (runs/v1_views.rst, doc/integration.rst). Its whole
-`make signoff THREADS=8` from a clean checkout with an empty build (run f10)
-gave `SIGNOFF PASS felsite_chip-eco2: 31 passed` with the release bars; the
-BIST variant's power and drop passed, and so did every own check on ECO 2's
-layout: scan shift, four-state reset, resets close to a clock edge with the
-layout's delays, current density in the workload and in BIST, floorplan, pad
-table, no cell that drives nothing, and the views with their timing check
-against sign-off, the SPEF check and the planted faults. `make signoff` at
-this release judges ECO 2 only: the verdicts of release 1.0's layout and of
-release 1.1 are those of their commits, and their databases are built because
-ECO 2 starts from them. `signoff/pending` is empty. The RTL is frozen at
-commit 735aa55 and is the same in all three releases.
+**Release 1.3 is ECO 3 on release 1.2's final layout (run h2).** Its RTL
+patch makes pass two take its shadow copy at the replay of every frame's
+row 0, rejected frames included, so that a rejected frame's status packet
+follows the `CONTROL.status` written before that frame (eco/eco3_rtl.patch).
+The bench patch adds that case to the `errors` run, which fails on release
+1.2's RTL and passes on the patched one, and makes the sustained run print
+its peak window, the stretch in which both passes work on frame rows
+(eco/eco3_tests.patch). The Makefile applies both patches to a copy of the
+sources, synthesizes it, and patches the changed register's cone of 20 cells into
+release 1.2's final database (runs/h2_eco3.rst). Power, static drop and
+current density are now taken over that peak window, 15% above the whole
+run's core power, and all pass. The whole sign-off run of
+`signoff/felsite_chip_eco3.toml` gave `SIGNOFF PASS felsite_chip-eco3: 30
+passed`, and every own check passed on ECO 3's layout. `make signoff`
+judges ECO 3 only: the verdicts of the earlier releases are those of their
+commits, and their databases are built because each ECO starts from the one
+before. `signoff/pending` is empty.
+
+**Release 1.2 is commit 6cd8f60** (run f10): release 1.1's layout after
+ECO 2, which removes the 60 cells whose outputs drove nothing and adds the
+views of every mode (`SIGNOFF PASS felsite_chip-eco2: 31 passed`).
 
 **Release 1.1 is commit 4e53998** (run f9): release 1.0's layout after ECO 1,
 which widens the periphery supply straps of the four north line-buffer banks
 (`SIGNOFF PASS felsite_chip-eco1: 31 passed`).
 
-**Release 1.0 is commit 98426a5** (runs f6 and f7). `make signoff` at either
-commit rebuilds its database and verdict.
+**Release 1.0 is commit 98426a5** (runs f6 and f7). `make signoff` at each
+of these commits rebuilds its database and verdict.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f10, 6cd8f60 |
-| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f10, 6cd8f60 |
-| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f10, 6cd8f60 |
-| tdo board load | 9 pF | within the pad's tables | f10, 6cd8f60 |
-| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f10 |
-| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f10 |
-| logic cells | about 25,400, ceiling 50,800 | 25,386 | f10, 6cd8f60 |
-| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f10, 6cd8f60 |
-| static drop at the workload (22.5 mW core, 52.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.20% (VDD), 0.25% at 1.25 times | f10 (sign-off's `ir` and own `power-density`) |
-| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f10 (`ir` of the variant `-bist` and own `power-density`) |
-| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | workload: 37.1% (VSS rail via stacks), 53% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f10, own `power-density` on sign-off's currents |
-| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f10, 6cd8f60 |
-| layout against release 1.1 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept, but the cells that drive nothing | 60 cells removed, each listed under `except`; 0 added, resized or moved; 54 nets changed (frozen 9 of 9) | f10, 6cd8f60 |
-| every cell serves the function | no cell with an output that drives nothing | 0 of 267,287 instances (7 in release 1.1, 60 cells with the ones that drove only them) | f10, own `check-unloaded` |
-| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | f10, own `check-view-timing` |
-| hand-off SPEF | every routed net within 1% of sign-off | 36,804 nets, 0.0000% | f10, own `check-spef` |
-| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | f10, 6cd8f60 |
-| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f10, 6cd8f60 |
-| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f10, own `reset-edges` |
-| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f10, own checks |
-| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f10, own checks |
+| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | h2 |
+| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | h2 |
+| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | h2 |
+| tdo board load | 9 pF | within the pad's tables | h2 |
+| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, h2 |
+| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, h2 |
+| a rejected frame's status packet | follows the `CONTROL.status` written before that frame | `test=errors` passes on the RTL and in gatesim on the final netlist; fails on release 1.2's RTL | h2, runs/h2_eco3.rst |
+| logic cells | about 25,400, ceiling 50,800 | 25,384 | h2 |
+| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | h2 |
+| static drop at the peak workload (25.9 mW core, 60.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.22% (VDD), 0.27% at 1.25 times | h2 (sign-off's `ir` and own `power-density`) |
+| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | h2 (`ir` of the variant `-bist` and own `power-density`) |
+| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | peak workload: 38.1% (VSS rail via stacks), 54% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | h2, own `power-density` on sign-off's currents |
+| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | h2 |
+| layout against release 1.2 | ports, logic, clock tree, placement, pins, pin order, outline kept, but the changed register's logic and the gate of its old cone that then fed nothing | 20 cells added, 1 removed, each change under `except`; 0 resized or moved; 62 nets changed (frozen 8 of 8) | h2 |
+| equivalence with the patched RTL | proved | 5,445 of 5,445 registers against the resynthesized netlist (`equiv`); `rtl` 7 of 7 | h2 |
+| every cell serves the function | no cell with an output that drives nothing | 0 of 267,258 instances | h2, own `check-unloaded` |
+| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | h2, own `check-view-timing` |
+| hand-off SPEF | every routed net within 1% of sign-off | 36,823 nets, 0.0000% | h2, own `check-spef` |
+| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | h2 |
+| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | h2 |
+| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | h2, own `reset-edges` |
+| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | h2, own checks |
+| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | h2, own checks |
 
-Figures are from `signoff run signoff/felsite_chip_eco2.toml` unless the run
+Figures are from `signoff run signoff/felsite_chip_eco3.toml` unless the run
 names the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
 the worst paths of every mode and corner in
 [runs/f5_worst_paths.rst](runs/f5_worst_paths.rst) (f5 and f6 have the same
@@ -83,7 +86,9 @@ layout). The pad order, IR and EM figures and hand-off views are in
 ## RTL freeze and outline
 
 The RTL is frozen at commit 735aa55; later commits change only the layout
-scripts, constraints, checks and documents. The outline is fixed with it.
+scripts, constraints, checks and documents, and add ECO 3's RTL and bench
+patches in `eco/`, which make applies to a copy. The outline is fixed with
+it.
 
 | item | value |
 |---|---|
@@ -100,9 +105,9 @@ scripts, constraints, checks and documents. The outline is fixed with it.
 | `tests/` | the top-level bench (`tb/`), unit benches (`unit/`), SRAM simulation models (`models/`), the case generator and its cases (`cases/`) |
 | `constraints/` | one SDC a mode (`func`, `shift`, `bist`), by clock and interface; in `handoff/`, each mode at the chip's boundary for a reader of the views |
 | `flow/` | floorplan, pad ring, grid, scan, placement, clock tree, repair, routing, ECO, finishing and hand-off stages, and their settings |
-| `eco/` | ECO 1 of release 1.0 (the north banks' periphery straps, on its routed database) and ECO 2 of release 1.1 (the cells that drive nothing removed, on its final database), with the query for such cells |
+| `eco/` | ECO 1 of release 1.0 (the north banks' periphery straps, on its routed database), ECO 2 of release 1.1 (the cells that drive nothing removed, on its final database) with the query for such cells, and ECO 3 of release 1.2 (its RTL and bench patches, the copy of the sources that they are applied to, and the patch of the changed register's cone into the final database) |
 | `scripts/` | the floorplan and scan check, scan shift and reset simulations, the current-density check, the checks of the hand-off views, their timing against sign-off and the SPEF |
-| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1, ECO 2, and the variant `-bist` of each), the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1, ECO 2, ECO 3, and the variant `-bist` of each), the locked limits and the pending list |
 | `doc/` | specification, interface, units, test, floorplan, verification, integration and the design review |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -116,12 +121,13 @@ command (the project's sign-off) and the four tools that
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
-| `make` | every result: the filled GDS and the database that sign-off reads of release 1.0's layout, ECO 1 and ECO 2, and the hand-off views of each (LEF, Liberty for each mode at three corners with their derates, netlist, SPEF, SDC a mode) in `build/views`, `build/eco1/views` and `build/eco2/views` |
-| `make signoff` | release 1.2's sign-off: the whole run of ECO 2 with the release bars, its BIST variant's power and drop, and the project's own checks on ECO 2 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table, no cell that drives nothing, the views and their timing and SPEF against sign-off), which may not rebuild what sign-off judged. The verdicts of release 1.0's layout and of ECO 1 stay with their commits (`make signoff` at 98426a5 and at 4e53998); their databases are built here, since ECO 2 starts from them |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, its design, bench, coverage and mutants checks on ECO 3's patched sources, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
+| `make` | every result: the filled GDS and the database that sign-off reads of release 1.0's layout, ECO 1, ECO 2 and ECO 3, and the hand-off views of each (LEF, Liberty for each mode at three corners with their derates, netlist, SPEF, SDC a mode) in `build/views`, `build/eco1/views`, `build/eco2/views` and `build/eco3/views` |
+| `make signoff` | release 1.3's sign-off: the whole run of ECO 3 with the release bars, its BIST variant's power and drop, and the project's own checks on ECO 3 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table, no cell that drives nothing, the views and their timing and SPEF against sign-off), which may not rebuild what sign-off judged. The verdicts of the earlier releases stay with their commits (`make signoff` at 98426a5, 4e53998 and 6cd8f60); their databases are built here, since each ECO starts from the one before |
 | `make check-views` | the hand-off views and their checks |
 | `make eco1`, `make eco1-views` | ECO 1 on release 1.0's routed database, its filled GDS and database in `build/eco1/final`, and its hand-off views in `build/eco1/views` |
 | `make eco2`, `make eco2-views`, `make eco2-view-checks` | ECO 2 on release 1.1's final database, its filled GDS and database in `build/eco2/final`, its hand-off views, and their checks against its sign-off run (`build/signoff/felsite_chip-eco2`) |
+| `make eco3`, `make eco3-views`, `make eco3-view-checks`, `make eco3-bench` | ECO 3 on release 1.2's final database from the patched sources in `build/eco3/src`, its filled GDS and database in `build/eco3/final`, its hand-off views and their checks against its sign-off run (`build/signoff/felsite_chip-eco3`), and every bench run on the patched sources |
 | `make check-unloaded` | no cell of the final database of ECO 2 (or of `CHECK_DB`) with an output that drives nothing |
 | `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
@@ -141,7 +147,11 @@ stamps and manifest stay in its own folder.
   typical Liberty and abstracts.
 - The status packet of a frame is replaced by the next frame's when that frame
   ends within 16 lines, which only a frame of fewer than 16 rows (one that
-  breaks the raster rules) can do.
+  breaks the raster rules) can do. The model keeps each frame's status
+  instead, and no case has two frames that end so close.
+- No case writes `CONTROL` between a rejected frame's end and the replay of
+  its row 0, where a copy at the replay and a copy at the frame start
+  differ for such a frame.
 - After a TAP reset by `tms` in a BIST run the bench plays `extremes`, which
   writes every register, so the reset of the registers by that run is seen
   only after runs ended by an update of the request (doc/verification.rst).
