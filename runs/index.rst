@@ -235,3 +235,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 654,889 cells
+   * - :doc:`f11 <f11_release>`
+     - 1069e10
+     - make signoff from a clean checkout and an empty build, ECO 3 with the release bars, SIGNOFF PASS, every own check and the views' checks passing: release 1.3
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3, LVS 27 of 27)
+     - 654,889 cells

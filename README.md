@@ -21,7 +21,8 @@ of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
-**Release 1.3 is ECO 3 on release 1.2's final layout (run h2).** Its RTL
+**Release 1.3 is commit 1069e10, and it is signed off.** It is ECO 3 on
+release 1.2's final layout. Its RTL
 patch makes pass two take its shadow copy at the replay of every frame's
 row 0, rejected frames included, so that a rejected frame's status packet
 follows the `CONTROL.status` written before that frame (eco/eco3_rtl.patch).
@@ -32,9 +33,11 @@ its peak window, the stretch in which both passes work on frame rows
 sources, synthesizes it, and patches the changed register's cone of 20 cells into
 release 1.2's final database (runs/h2_eco3.rst). Power, static drop and
 current density are now taken over that peak window, 15% above the whole
-run's core power, and all pass. The whole sign-off run of
-`signoff/felsite_chip_eco3.toml` gave `SIGNOFF PASS felsite_chip-eco3: 30
-passed`, and every own check passed on ECO 3's layout. `make signoff`
+run's core power, and all pass. Its whole `make signoff THREADS=8` from a
+clean checkout with an empty build (run f11, runs/f11_release.rst) gave
+`SIGNOFF PASS felsite_chip-eco3: 31 passed` with the release bars; the BIST
+variant's power and drop passed, and so did every own check on ECO 3's
+layout and views. `make signoff`
 judges ECO 3 only: the verdicts of the earlier releases are those of their
 commits, and their databases are built because each ECO starts from the one
 before. `signoff/pending` is empty.
@@ -52,29 +55,29 @@ of these commits rebuilds its database and verdict.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | h2 |
-| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | h2 |
-| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | h2 |
-| tdo board load | 9 pF | within the pad's tables | h2 |
-| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, h2 |
-| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, h2 |
-| a rejected frame's status packet | follows the `CONTROL.status` written before that frame | `test=errors` passes on the RTL and in gatesim on the final netlist; fails on release 1.2's RTL | h2, runs/h2_eco3.rst |
-| logic cells | about 25,400, ceiling 50,800 | 25,384 | h2 |
-| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | h2 |
-| static drop at the peak workload (25.9 mW core, 60.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.22% (VDD), 0.27% at 1.25 times | h2 (sign-off's `ir` and own `power-density`) |
-| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | h2 (`ir` of the variant `-bist` and own `power-density`) |
-| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | peak workload: 38.1% (VSS rail via stacks), 54% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | h2, own `power-density` on sign-off's currents |
-| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | h2 |
-| layout against release 1.2 | ports, logic, clock tree, placement, pins, pin order, outline kept, but the changed register's logic and the gate of its old cone that then fed nothing | 20 cells added, 1 removed, each change under `except`; 0 resized or moved; 62 nets changed (frozen 8 of 8) | h2 |
-| equivalence with the patched RTL | proved | 5,445 of 5,445 registers against the resynthesized netlist (`equiv`); `rtl` 7 of 7 | h2 |
-| every cell serves the function | no cell with an output that drives nothing | 0 of 267,258 instances | h2, own `check-unloaded` |
-| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | h2, own `check-view-timing` |
-| hand-off SPEF | every routed net within 1% of sign-off | 36,823 nets, 0.0000% | h2, own `check-spef` |
-| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | h2 |
-| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | h2 |
-| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | h2, own `reset-edges` |
-| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | h2, own checks |
-| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | h2, own checks |
+| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f11, 1069e10 |
+| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f11, 1069e10 |
+| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f11, 1069e10 |
+| tdo board load | 9 pF | within the pad's tables | f11, 1069e10 |
+| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f11 |
+| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f11 |
+| a rejected frame's status packet | follows the `CONTROL.status` written before that frame | `test=errors` passes on the RTL and in gatesim on the final netlist; fails on release 1.2's RTL | f11; runs/h2_eco3.rst |
+| logic cells | about 25,400, ceiling 50,800 | 25,384 | f11, 1069e10 |
+| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f11, 1069e10 |
+| static drop at the peak workload (25.9 mW core, 60.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.22% (VDD), 0.27% at 1.25 times | f11 (sign-off's `ir` and own `power-density`) |
+| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f11 (`ir` of the variant `-bist` and own `power-density`) |
+| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | peak workload: 38.1% (VSS rail via stacks), 54% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f11, own `power-density` on sign-off's currents |
+| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f11, 1069e10 |
+| layout against release 1.2 | ports, logic, clock tree, placement, pins, pin order, outline kept, but the changed register's logic and the gate of its old cone that then fed nothing | 20 cells added, 1 removed, each change under `except`; 0 resized or moved; 62 nets changed (frozen 8 of 8) | f11, 1069e10 |
+| equivalence with the patched RTL | proved | 5,445 of 5,445 registers against the resynthesized netlist (`equiv`); `rtl` 7 of 7 | f11, 1069e10 |
+| every cell serves the function | no cell with an output that drives nothing | 0 of 267,258 instances | f11, own `check-unloaded` |
+| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | f11, own `check-view-timing` |
+| hand-off SPEF | every routed net within 1% of sign-off | 36,823 nets, 0.0000% | f11, own `check-spef` |
+| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | f11, 1069e10 |
+| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f11, 1069e10 |
+| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f11, own `reset-edges` |
+| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f11, own checks |
+| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f11, own checks |
 
 Figures are from `signoff run signoff/felsite_chip_eco3.toml` unless the run
 names the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
