@@ -22,25 +22,24 @@ of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 ## Status
 
 **Release 1.3 is commit 1069e10, and it is signed off.** It is ECO 3 on
-release 1.2's final layout. Its RTL
-patch makes pass two take its shadow copy at the replay of every frame's
-row 0, rejected frames included, so that a rejected frame's status packet
-follows the `CONTROL.status` written before that frame (eco/eco3_rtl.patch).
-The bench patch adds that case to the `errors` run, which fails on release
-1.2's RTL and passes on the patched one, and makes the sustained run print
-its peak window, the stretch in which both passes work on frame rows
-(eco/eco3_tests.patch). The Makefile applies both patches to a copy of the
-sources, synthesizes it, and patches the changed register's cone of 20 cells into
-release 1.2's final database (runs/h2_eco3.rst). Power, static drop and
-current density are now taken over that peak window, 15% above the whole
-run's core power, and all pass. Its whole `make signoff THREADS=8` from a
-clean checkout with an empty build (run f11, runs/f11_release.rst) gave
-`SIGNOFF PASS felsite_chip-eco3: 31 passed` with the release bars; the BIST
-variant's power and drop passed, and so did every own check on ECO 3's
-layout and views. `make signoff`
-judges ECO 3 only: the verdicts of the earlier releases are those of their
-commits, and their databases are built because each ECO starts from the one
-before. `signoff/pending` is empty.
+release 1.2's final layout. Its RTL patch makes pass two take its shadow copy
+at the replay of every frame's row 0, rejected frames included, so that a
+rejected frame's status packet follows the `CONTROL.status` written before
+that frame (eco/eco3_rtl.patch). The bench patch adds that case to the
+`errors` run, which fails on release 1.2's RTL and passes on the patched one,
+and makes the sustained run print its peak window, the stretch in which both
+passes work on frame rows (eco/eco3_tests.patch). The Makefile applies both
+patches to a copy of the sources, synthesizes it, and patches the changed
+register's cone of 20 cells into release 1.2's final database
+(runs/h2_eco3.rst). Power, static drop and current density are now taken over
+that peak window, 15% above the whole run's core power, and all pass. Its
+whole `make signoff THREADS=8` from a clean checkout with an empty build (run
+f11, runs/f11_release.rst) gave `SIGNOFF PASS felsite_chip-eco3: 31 passed`
+with the release bars; the BIST variant's power and drop passed, and so did
+every own check on ECO 3's layout and views. `make signoff` judges ECO 3 only:
+the verdicts of the earlier releases are those of their commits, and their
+databases are built because each ECO starts from the one before.
+`signoff/pending` is empty.
 
 **Release 1.2 is commit 6cd8f60** (run f10): release 1.1's layout after
 ECO 2, which removes the 60 cells whose outputs drove nothing and adds the
@@ -90,8 +89,8 @@ layout). The pad order, IR and EM figures and hand-off views are in
 
 The RTL is frozen at commit 735aa55; later commits change only the layout
 scripts, constraints, checks and documents, and add ECO 3's RTL and bench
-patches in `eco/`, which make applies to a copy. The outline is fixed with
-it.
+patches in `eco/`, which the Makefile applies to a copy. The outline is
+fixed with it.
 
 | item | value |
 |---|---|
