@@ -154,6 +154,10 @@ stamps and manifest stay in its own folder.
 - No case writes `CONTROL` between a rejected frame's end and the replay of
   its row 0, where a copy at the replay and a copy at the frame start
   differ for such a frame.
+- ECO 3's twelve bench runs take 34 to 45 s of RTL simulation together
+  (34 s in run h2, 40 s in f11, 45 s in CI, where sign-off runs its checks
+  side by side), about sign-off's guide of 40 s, above which gatesim and
+  mutants slow down. The longer `errors` case added 26,752 clocks.
 - After a TAP reset by `tms` in a BIST run the bench plays `extremes`, which
   writes every register, so the reset of the registers by that run is seen
   only after runs ended by an update of the request (doc/verification.rst).
