@@ -19,7 +19,7 @@ SETTINGS = flow/settings.tcl
 .PHONY: manifest pictures all synth floorplan scan pdn place place-report views check-constraints equivalence early check-floorplan bench model ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: views $(FINAL_DB) eco1-views eco2-views eco3-views
+all: views $(FINAL_DB) eco1-views eco2-views eco3-views eco4-views
 
 # design files
 $(BUILD)/design.mk: $(DESIGN) FORCE
@@ -147,6 +147,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 
 # The files that sign-off judges, with the sums of the stamps they were built from. Sign-off starts only when
 # every file still has the sum written here, so it judges one build.
@@ -160,29 +161,33 @@ manifest: $(MANIFEST)
 	@sha256sum --quiet -c $(MANIFEST) || { echo "$(BUILD) holds files of another build"; exit 1; }
 	@echo "manifest: $$(wc -l < $(MANIFEST)) files of $(BUILD) match"
 
-# The whole sign-off from a clean checkout, for release 1.3: ECO 3 on release 1.2's final layout with the release
-# bars, and its BIST variant beside it. Their figures must lie within 2% of runs/signoff.csv. The verdicts of the
-# earlier releases stay with their commits; their databases are built here all the same, since each ECO starts from
-# the one before. The project's own checks then judge ECO 3's layout and its hand-off views.
+# The whole sign-off from a clean checkout, for release 1.4: ECO 4 on release 1.3's final layout with the release
+# bars, its BIST variant beside it, and the kit's extra DRC rules on its GDS, which a release run of over 10,000
+# cells leaves out. Their figures must lie within 2% of runs/signoff.csv. The verdicts of the earlier releases stay
+# with their commits; their databases are built here all the same, since each ECO starts from the one before. The
+# project's own checks then judge ECO 4's layout and its hand-off views.
 # JUDGED stops every step from running again, so that an edit made during the run fails the own checks
 # instead of rebuilding the layout under them.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-signoff: eco3-manifest eco3-views
+signoff: eco4-manifest eco4-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(ECO3_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO3_OUT) \
-	  > $(SIGNOFF_LOGS)/$(TOP)-eco3.log 2>&1 & eco=$$!; \
-	signoff run $(ECO3_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO3_OUT)-bist \
-	  > $(SIGNOFF_LOGS)/$(TOP)-eco3-bist.log 2>&1 & bist=$$!; \
-	wait $$eco || status=1; wait $$bist || status=1; \
-	for log in $(TOP)-eco3 $(TOP)-eco3-bist; do echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
-	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO3_PNR) SIGNOFF_CONFIG=$(ECO3_CONFIG) SIGNOFF_OUT=$(ECO3_OUT) || status=1; \
+	signoff run $(ECO4_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(ECO4_OUT) \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco4.log 2>&1 & eco=$$!; \
+	signoff run $(ECO4_CONFIG) -D build=$(BUILD) -D variant=-bist -j 2 --only power,ir --out $(ECO4_OUT)-bist \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco4-bist.log 2>&1 & bist=$$!; \
+	signoff run $(ECO4_CONFIG) -D build=$(BUILD) -j 4 --only drc --out $(ECO4_OUT)-extra-rules \
+	  > $(SIGNOFF_LOGS)/$(TOP)-eco4-extra-rules.log 2>&1 & extra=$$!; \
+	wait $$eco || status=1; wait $$bist || status=1; wait $$extra || status=1; \
+	for log in $(TOP)-eco4 $(TOP)-eco4-bist $(TOP)-eco4-extra-rules; do \
+	  echo "== $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(MAKE) own-checks JUDGED=1 OWN_PNR=$(ECO4_PNR) SIGNOFF_CONFIG=$(ECO4_CONFIG) SIGNOFF_OUT=$(ECO4_OUT) || status=1; \
 	$(MAKE) check-floorplan JUDGED=1 || status=1; \
-	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO3_DB) FINAL_GDS=$(ECO3_GDS) || status=1; \
-	$(MAKE) check-unloaded JUDGED=1 CHECK_DB=$(ECO3_DB) || status=1; \
-	$(MAKE) eco3-view-checks JUDGED=1 || status=1; \
-	$(MAKE) manifest eco1-manifest eco2-manifest eco3-manifest JUDGED=1 || status=1; exit $$status
+	$(MAKE) check-pad-table JUDGED=1 FINAL_DB=$(ECO4_DB) FINAL_GDS=$(ECO4_GDS) || status=1; \
+	$(MAKE) check-unloaded JUDGED=1 CHECK_DB=$(ECO4_DB) || status=1; \
+	$(MAKE) eco4-view-checks JUDGED=1 || status=1; \
+	$(MAKE) manifest eco1-manifest eco2-manifest eco3-manifest eco4-manifest JUDGED=1 || status=1; exit $$status
 
 bench:
 	$(BENCH) --threads $(THREADS)

@@ -38,7 +38,8 @@ exec klayout -zz -r $flow/merge_gds.py \
   -rd gds=[join $cell_gds " "] -rd seal=$build/6_final_sealring.gds \
   -rd output=$build/6_final_merged.gds >@ stdout 2>@ stderr
 
-# metal and Activ fill in tiles, inside the seal ring
+# metal and Activ fill in tiles, inside the seal ring, with the square sizes that FILL_OPTIONS may give
+set fill_options [expr {[info exists ::env(FILL_OPTIONS)] ? $::env(FILL_OPTIONS) : {}}]
 exec klayout -zz -r $flow/fill_gds.py -rd source=$build/6_final_merged.gds -rd output=$gds \
-  -rd threads=[thread_count] >@ stdout 2>@ stderr
+  -rd threads=[thread_count] {*}$fill_options >@ stdout 2>@ stderr
 file delete $build/6_final_merged.gds

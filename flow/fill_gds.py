@@ -15,9 +15,14 @@ layout.read(source)
 top = layout.top_cell()
 dbu = layout.dbu
 
-# layer: keep-out from its own shapes, then squares and their pitch from large to small, in um
-lower_squares = [(3.0, 4.2), (1.4, 2.0), (0.8, 1.3)]
-upper_squares = [(5.0, 8.0), (3.0, 6.0)]
+
+def squares(text):
+    return [tuple(float(number) for number in pair.split("/")) for pair in text.split()]
+
+
+# layer: keep-out from its own shapes, then squares and their pitch from large to small, in um (side/pitch)
+lower_squares = squares(globals().get("lower", "3.0/4.2 1.4/2.0 0.8/1.3"))
+upper_squares = squares(globals().get("upper", "5.0/8.0 3.0/6.0"))
 metals = {
     "Metal1": (8, 0.42, lower_squares),
     "Metal2": (10, 0.42, lower_squares),

@@ -72,7 +72,3 @@ reason = "scan flops and chains are added by the layout scripts; test_mode 0 hol
 name = ["u_pad_pix_out_*/pad", "u_pad_scan_out_*/pad", "u_pad_tdo/pad"]
 reason = "the board's 10 pF load lies above the output pads' Liberty limits of 0.7 to 2.6 pF but within the range of their delay tables"
 
-
-# the extra rules are left out over 10,000 cells, as at a release
-[decks]
-extra_rules = false

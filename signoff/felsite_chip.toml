@@ -12,3 +12,7 @@ variant = ""
 synth = "$build/synth/felsite_chip.v"
 odb = "$build/final/felsite_chip.odb"
 gds = "$build/final/felsite_chip.gds"
+
+# the extra rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false

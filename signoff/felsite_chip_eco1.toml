@@ -17,3 +17,7 @@ gds = "$build/eco1/final/felsite_chip.gds"
 start = "$build/final/felsite_chip.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "a metal ECO of the power grid on release 1.0's routed database"
+
+# the extra rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false

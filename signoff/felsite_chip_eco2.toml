@@ -33,3 +33,7 @@ except = [
   "rebuffer5833", "load_slew14838",
 ]
 reason = "an ECO on release 1.1's final database that removes the cells whose outputs drive nothing, each one of them listed under except, and fills their sites"
+
+# the extra rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false

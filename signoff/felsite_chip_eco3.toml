@@ -22,3 +22,7 @@ except = [
   "u_core.u_p2t.load_pass2", "_42822_",
 ]
 reason = "a functional ECO on release 1.2's final database that gives one register a new next state"
+
+# the extra rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false
