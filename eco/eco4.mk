@@ -9,8 +9,8 @@ ECO4_DB = $(ECO4_DIR)/final/$(TOP).odb
 ECO4_CONFIG = signoff/felsite_chip_eco4.toml
 ECO4_OUT = $(BUILD)/signoff/$(TOP)-eco4
 # squares as side/pitch in um; the sides lie 10 nm above the kit's minimum widths, since each square shrinks
-# inward to the 5 nm grid
-ECO4_FILL = -rd {lower=3.0/4.2 1.4/2.0 1.01/1.43} -rd {upper=5.01/8.02}
+# inward to the 5 nm grid, and one square of any pair closer than the filler space is left out
+ECO4_FILL = -rd {lower=3.0/4.2 1.4/2.0 1.01/1.43} -rd {upper=5.01/8.02} -rd spaced=1
 
 .PHONY: eco4 eco4-manifest eco4-views eco4-view-checks eco4-picture
 

@@ -23,6 +23,10 @@ def squares(text):
 # layer: keep-out from its own shapes, then squares and their pitch from large to small, in um (side/pitch)
 lower_squares = squares(globals().get("lower", "3.0/4.2 1.4/2.0 0.8/1.3"))
 upper_squares = squares(globals().get("upper", "5.0/8.0 3.0/6.0"))
+# Each free polygon aligns its own grid, and two grids can leave squares closer than the kit's filler space.
+# With spaced=1, one square of each such pair is left out.
+spaced = globals().get("spaced", "0") == "1"
+filler_space = {1: 0.42, 8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42, 126: 3.0, 134: 3.0}
 metals = {
     "Metal1": (8, 0.42, lower_squares),
     "Metal2": (10, 0.42, lower_squares),
@@ -139,17 +143,31 @@ place("Activ", layer, free_area("Activ", inputs, "_output(free, (inside & _tile)
 holder.flatten(True)
 grid = um(0.005)
 total = 0
+left_out = 0
 for index in layout.layer_indexes():
-    shapes = holder.shapes(index)
-    for shape in shapes.each():
+    boxes = []
+    for shape in holder.shapes(index).each():
         box = shape.bbox()
         left = -(-box.left // grid) * grid
         bottom = -(-box.bottom // grid) * grid
         right = box.right // grid * grid
         top_edge = box.top // grid * grid
-        top.shapes(index).insert(pya.Box(left, bottom, right, top_edge))
-        total += 1
+        boxes.append(pya.Box(left, bottom, right, top_edge))
+    info = layout.get_info(index)
+    if spaced and boxes:
+        placed = pya.Region()
+        for box in boxes:
+            placed.insert(box)
+        close = placed.space_check(um(filler_space[info.layer])).second_edges()
+        dropped = set(str(polygon.bbox()) for polygon in placed.interacting(close).each())
+        boxes = [box for box in boxes if str(box) not in dropped]
+        left_out += len(dropped)
+    for box in boxes:
+        top.shapes(index).insert(box)
+    total += len(boxes)
 layout.delete_cell(holder.cell_index())
+if spaced:
+    print(f"fill: {left_out} squares left out for their space to another")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
