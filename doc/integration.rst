@@ -217,8 +217,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``views/`` of the build folder
-(``BUILD``); ``make eco3-views`` writes those of release 1.3 into
-``eco3/views/``. Every view is made from the final layout, the DEF
+(``BUILD``); ``make eco4-views`` writes those of release 1.4 into
+``eco4/views/``. Every view is made from the final layout, the DEF
 ``pnr/6_final.def`` from which the database that sign-off reads
 (``final/felsite_chip.odb``) is written. The place-and-route tool cannot
 read that database, so it reads the DEF with the same abstracts; the SPEF is
@@ -234,7 +234,8 @@ loaded and that mode's own constraints read.
      - how it is made
    * - ``final/felsite_chip.gds``
      - layout with seal ring and metal and Activ fill
-     - the final stage (``flow/finish.tcl``; for ECO 2 and ECO 3, ``eco/stream.tcl``)
+     - the final stage (``flow/finish.tcl``; for ECO 2 to ECO 4, ``eco/stream.tcl``, ECO 4 with squares of
+       at least the kit's filler widths and no pair closer than its filler space)
    * - ``views/felsite_chip.lef``
      - abstract: a 3205 by 3580 um block with 51 signal and 4 supply pins
        on the bond pads, obstructed over the whole die on Metal1 to
@@ -393,8 +394,8 @@ as integration would and fails on any view it cannot read.
        that slower than the fast one, at every point of the slow view's
        index
 
-``make eco3-view-checks`` runs these and three more on release 1.3, which
-read its sign-off run (``signoff/felsite_chip-eco3`` of the build folder):
+``make eco4-view-checks`` runs these and three more on release 1.4, which
+read its sign-off run (``signoff/felsite_chip-eco4`` of the build folder):
 
 * ``check-view-timing`` (``scripts/check_view_timing.py``) times each of the
   nine views as its reader would: the view as one cell in a board netlist

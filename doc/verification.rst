@@ -930,11 +930,11 @@ database with seven nets without wires; ``check-views`` on views without
 arcs for ports that their mode does not use before those were named (run
 v1).
 
-Since release 1.3, ``make signoff`` judges ECO 3, whose RTL and bench are
-release 1.2's with the patches in ``eco/`` (runs/h2_eco3.rst). Sign-off reads
-the patched copy through its design file (``eco3/src/design.json`` of the
-build folder), so its bench, coverage, mutants and gatesim checks run on the
-patched RTL, its ``equiv`` check compares the final netlist with the
+Since release 1.3, the signed-off RTL and bench are release 1.2's with the
+patches in ``eco/`` (runs/h2_eco3.rst), and ECO 4 of release 1.4, a change of
+the grid and the fill alone, keeps them. Sign-off reads the patched copy
+through its design file (``eco3/src/design.json`` of the build folder), so
+its bench, coverage, mutants and gatesim checks run on the patched RTL, its ``equiv`` check compares the final netlist with the
 resynthesized patched RTL and its ``rtl`` check with the patched RTL itself.
 ``make eco3-bench`` runs every bench run on the patched copy, and ``make ci``
 runs sign-off's design, bench, coverage and mutants checks on it. The

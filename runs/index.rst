@@ -244,3 +244,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 0 (DRC 3 of 3, LVS 27 of 27)
      - 654,889 cells
+   * - :doc:`h3 <h3_eco4>`
+     - 723ff1b
+     - ECO 4 on release 1.3's final database (supply pad straps cut into strips, fill at the kit's filler widths), whole sign-off run with the kit's extra DRC rules and ``--record``: SIGNOFF FAIL on 115 filler-space markers alone (fixed after it by the spaced fill), 29 passed
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 115 (DRC 3 of 8, LVS 27 of 27)
+     - 654,889 cells

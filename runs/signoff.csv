@@ -73,3 +73,23 @@ felsite_chip-eco3,setup_slack_ns,0.277946
 felsite_chip-eco3,synth_cells,27093
 felsite_chip-eco3,timed_endpoints,51181
 felsite_chip-eco3,wire_length_um,2.7872e+06
+felsite_chip-eco4,bench_clocks_per_pixel,4
+felsite_chip-eco4,bench_cycles,70625
+felsite_chip-eco4,bench_latency_excess_clocks,47
+felsite_chip-eco4,bench_march_end_ns,106765
+felsite_chip-eco4,bench_march_start_ns,4355
+felsite_chip-eco4,bench_peak_end_ns,590175
+felsite_chip-eco4,bench_peak_start_ns,496735
+felsite_chip-eco4,cell_area_um2,654890
+felsite_chip-eco4,core_area_um2,7.15694e+06
+felsite_chip-eco4,die_area_um2,1.14739e+07
+felsite_chip-eco4,excepted_endpoints,6666
+felsite_chip-eco4,exceptions,23
+felsite_chip-eco4,hold_slack_ns,0.10883
+felsite_chip-eco4,max_delays_ns,70
+felsite_chip-eco4,period_ns,10
+felsite_chip-eco4,power_mw,60.4555
+felsite_chip-eco4,setup_slack_ns,0.277946
+felsite_chip-eco4,synth_cells,27093
+felsite_chip-eco4,timed_endpoints,51181
+felsite_chip-eco4,wire_length_um,2.7872e+06

@@ -13,7 +13,7 @@ with its 67-pad ring, 14 SRAM macros and about 25,000 logic cells.
 
 <img src="doc/images/routed.png" width="420" alt="routed chip">
 
-The routed chip of release 1.3 (ECO 3, run h2): eleven line-buffer banks in
+The routed chip of release 1.4 (ECO 4, run h3): eleven line-buffer banks in
 face-to-face pairs along the west and east core edges, the statistics and
 field macros at the north of the spine, the logic in the spine, the pad ring
 with its bond pads. The estimated routing congestion and placement density
@@ -21,25 +21,30 @@ of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
-**Release 1.3 is commit 1069e10, and it is signed off.** It is ECO 3 on
-release 1.2's final layout. Its RTL patch makes pass two take its shadow copy
-at the replay of every frame's row 0, rejected frames included, so that a
-rejected frame's status packet follows the `CONTROL.status` written before
-that frame (eco/eco3_rtl.patch). The bench patch adds that case to the
-`errors` run, which fails on release 1.2's RTL and passes on the patched one,
-and makes the sustained run print its peak window, the stretch in which both
-passes work on frame rows (eco/eco3_tests.patch). The Makefile applies both
-patches to a copy of the sources, synthesizes it, and patches the changed
-register's cone of 20 cells into release 1.2's final database
-(runs/h2_eco3.rst). Power, static drop and current density are now taken over
-that peak window, 15% above the whole run's core power, and all pass. Its
-whole `make signoff THREADS=8` from a clean checkout with an empty build (run
-f11, runs/f11_release.rst) gave `SIGNOFF PASS felsite_chip-eco3: 31 passed`
-with the release bars; the BIST variant's power and drop passed, and so did
-every own check on ECO 3's layout and views. `make signoff` judges ECO 3 only:
-the verdicts of the earlier releases are those of their commits, and their
-databases are built because each ECO starts from the one before.
-`signoff/pending` is empty.
+**Release 1.4 is ECO 4 on release 1.3's final layout (run h3).** It clears
+the faults that the kit's extra DRC rules (`sg13g2_maximal.drc`) find in
+release 1.3's GDS, rules that sign-off's release run leaves out on a design
+of over 10,000 cells: the twelve supply pad straps were solid plates 65 um
+wide, where the kit wants a slit in any plate wider than 30 um, and the fill
+had squares under the kit's filler widths and pairs of squares closer than
+its filler space. ECO 4 cuts each strap into three strips on release 1.3's
+final database (eco/strap_gaps.tcl) and fills the GDS again with squares of
+at least the filler widths, leaving out one square of each close pair
+(runs/h3_eco4.rst). No cell, signal wire, pin or source changed. Sign-off's
+whole run of `signoff/felsite_chip_eco4.toml`, with the extra rules, passed
+every check but `drc`, which failed on 115 filler-space markers of the first
+fill; the fill that leaves out close pairs came after it, and `make
+signoff` now runs sign-off's DRC with the extra rules beside the release
+run. `make signoff` judges ECO 4 only: the verdicts of the earlier releases
+are those of their commits, and their databases are built because each ECO
+starts from the one before. `signoff/pending` is empty.
+
+**Release 1.3 is commit 1069e10** (run f11): release 1.2's layout after
+ECO 3, whose RTL and bench patches make pass two take its shadow copy at the
+replay of every frame's row 0, so that a rejected frame's status packet
+follows the `CONTROL.status` written before that frame, and whose power,
+drop and current density are taken over the peak workload
+(`SIGNOFF PASS felsite_chip-eco3: 31 passed`).
 
 **Release 1.2 is commit 6cd8f60** (run f10): release 1.1's layout after
 ECO 2, which removes the 60 cells whose outputs drove nothing and adds the
@@ -67,7 +72,8 @@ of these commits rebuilds its database and verdict.
 | static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f11 (`ir` of the variant `-bist` and own `power-density`) |
 | current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | peak workload: 38.1% (VSS rail via stacks), 54% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f11, own `power-density` on sign-off's currents |
 | DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f11, 1069e10 |
-| layout against release 1.2 | ports, logic, clock tree, placement, pins, pin order, outline kept, but the changed register's logic and the gate of its old cone that then fed nothing | 20 cells added, 1 removed, each change under `except`; 0 resized or moved; 62 nets changed (frozen 8 of 8) | f11, 1069e10 |
+| DRC with the kit's extra rules (`sg13g2_maximal.drc`), whole die | clean | first fill of ECO 4: slits (Slt.c) and every filler width pass, 115 markers of filler space (the fill since leaves out close pairs); release 1.3 broke Slt.c on 12 straps and the filler widths | h3; runs/h3_eco4.rst |
+| layout against release 1.3 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept | 0 cells added, removed, resized or moved; the two supply nets changed (frozen 8 of 8) | h3 |
 | equivalence with the patched RTL | proved | 5,445 of 5,445 registers against the resynthesized netlist (`equiv`); `rtl` 7 of 7 | f11, 1069e10 |
 | every cell serves the function | no cell with an output that drives nothing | 0 of 267,258 instances | f11, own `check-unloaded` |
 | hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | f11, own `check-view-timing` |
@@ -107,9 +113,9 @@ fixed with it.
 | `tests/` | the top-level bench (`tb/`), unit benches (`unit/`), SRAM simulation models (`models/`), the case generator and its cases (`cases/`) |
 | `constraints/` | one SDC a mode (`func`, `shift`, `bist`), by clock and interface; in `handoff/`, each mode at the chip's boundary for a reader of the views |
 | `flow/` | floorplan, pad ring, grid, scan, placement, clock tree, repair, routing, ECO, finishing and hand-off stages, and their settings |
-| `eco/` | ECO 1 of release 1.0 (the north banks' periphery straps, on its routed database), ECO 2 of release 1.1 (the cells that drive nothing removed, on its final database) with the query for such cells, and ECO 3 of release 1.2 (its RTL and bench patches, the copy of the sources that they are applied to, and the patch of the changed register's cone into the final database) |
+| `eco/` | ECO 1 of release 1.0 (the north banks' periphery straps, on its routed database), ECO 2 of release 1.1 (the cells that drive nothing removed, on its final database) with the query for such cells, ECO 3 of release 1.2 (its RTL and bench patches, the copy of the sources that they are applied to, and the patch of the changed register's cone into the final database), and ECO 4 of release 1.3 (the supply pad straps cut into strips on its final database, and the fill options of its GDS) |
 | `scripts/` | the floorplan and scan check, scan shift and reset simulations, the current-density check, the checks of the hand-off views, their timing against sign-off and the SPEF |
-| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1, ECO 2, ECO 3, and the variant `-bist` of each), the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.0's layout, ECO 1 to ECO 4, and the variant `-bist` of each), the locked limits and the pending list |
 | `doc/` | specification, interface, units, test, floorplan, verification, integration and the design review |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
@@ -123,13 +129,14 @@ command (the project's sign-off) and the four tools that
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, its design, bench, coverage and mutants checks on ECO 3's patched sources, the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
-| `make` | every result: the filled GDS and the database that sign-off reads of release 1.0's layout, ECO 1, ECO 2 and ECO 3, and the hand-off views of each (LEF, Liberty for each mode at three corners with their derates, netlist, SPEF, SDC a mode) in `build/views`, `build/eco1/views`, `build/eco2/views` and `build/eco3/views` |
-| `make signoff` | release 1.3's sign-off: the whole run of ECO 3 with the release bars, its BIST variant's power and drop, and the project's own checks on ECO 3 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table, no cell that drives nothing, the views and their timing and SPEF against sign-off), which may not rebuild what sign-off judged. The verdicts of the earlier releases stay with their commits (`make signoff` at 98426a5, 4e53998 and 6cd8f60); their databases are built here, since each ECO starts from the one before |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, its design, bench, coverage and mutants checks on ECO 3's patched sources (which ECO 4 keeps), the flow through detailed placement, placed timing in every mode at both corners, the constraints of every mode, equivalence of the placed netlist with the RTL, `signoff run --early`, the floorplan and scan check, the scan shift and reset simulations |
+| `make` | every result: the filled GDS and the database that sign-off reads of release 1.0's layout and of ECO 1 to ECO 4, and the hand-off views of each (LEF, Liberty for each mode at three corners with their derates, netlist, SPEF, SDC a mode) in `build/views` and `build/eco1/views` to `build/eco4/views` |
+| `make signoff` | release 1.4's sign-off: the whole run of ECO 4 with the release bars, sign-off's DRC of ECO 4 with the kit's extra rules (which the release run leaves out over 10,000 cells), the BIST variant's power and drop, and the project's own checks on ECO 4 (scan shift, four-state reset, resets close to an edge with the layout's delays, current density, floorplan, pad table, no cell that drives nothing, the views and their timing and SPEF against sign-off), which may not rebuild what sign-off judged. The verdicts of the earlier releases stay with their commits (`make signoff` at 98426a5, 4e53998, 6cd8f60 and 1069e10); their databases are built here, since each ECO starts from the one before |
 | `make check-views` | the hand-off views and their checks |
 | `make eco1`, `make eco1-views` | ECO 1 on release 1.0's routed database, its filled GDS and database in `build/eco1/final`, and its hand-off views in `build/eco1/views` |
 | `make eco2`, `make eco2-views`, `make eco2-view-checks` | ECO 2 on release 1.1's final database, its filled GDS and database in `build/eco2/final`, its hand-off views, and their checks against its sign-off run (`build/signoff/felsite_chip-eco2`) |
 | `make eco3`, `make eco3-views`, `make eco3-view-checks`, `make eco3-bench` | ECO 3 on release 1.2's final database from the patched sources in `build/eco3/src`, its filled GDS and database in `build/eco3/final`, its hand-off views and their checks against its sign-off run (`build/signoff/felsite_chip-eco3`), and every bench run on the patched sources |
+| `make eco4`, `make eco4-views`, `make eco4-view-checks` | ECO 4 on release 1.3's final database, its filled GDS and database in `build/eco4/final`, its hand-off views and their checks against its sign-off run (`build/signoff/felsite_chip-eco4`) |
 | `make check-unloaded` | no cell of the final database of ECO 2 (or of `CHECK_DB`) with an output that drives nothing |
 | `make pad-table`, `make pictures` | the package's pad table and the pictures in `doc/images`, from a finished build |
 | `make bench` | every bench run in the project's simulator |
