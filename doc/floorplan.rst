@@ -348,15 +348,16 @@ old cone that then fed nothing was removed, the fill cells were placed again
 around the new cells, and 46 nets were routed again. No other cell moved
 (runs/h2_eco3.rst).
 
-ECO 4 (``eco/strap_gaps.tcl``, release 1.4) cuts the 12 supply pad straps
-of release 1.3's final layout into strips, because the kit wants a slit in any
+ECO 4 (``eco/strap_gaps.tcl``, release 1.4) cuts the 12 supply pad straps of
+release 1.3's final layout into strips, because the kit wants a slit in any
 plate of metal wider than 30 um (Slt.c) and each strap was a 65 um plate. Two
 gaps of 3 um run along each strap from the pad to the ring and leave three
 strips of 19.665 to 19.67 um. The gaps stop at every via array on the strap
 (on the ring, and on the pad's rail at the west and east VSS pads), so each
-array keeps its cuts and enclosures in a whole piece of 10 to 17.8 um. The GDS is also
-filled again with squares no smaller than the kit's filler widths. No cell,
-signal wire or pin changed (runs/h3_eco4.rst).
+array keeps its cuts and enclosures in a whole piece of 10 to 17.8 um. The GDS
+is also filled again with squares no smaller than the kit's filler widths and
+no two closer than its filler space. No cell, signal wire or pin changed
+(runs/h3_eco4.rst).
 
 The ring has one layer a side, so the TopMetal2 straps end on the TopMetal1
 side rings through vias. Each of the 12 core supply pads has a strap of its
@@ -364,9 +365,9 @@ own, 65 um wide and cut into three strips. A VDD pad is joined from its
 TopMetal2 pin over the pad's VSS rail to the outer ring. A VSS pad is joined
 from its innermost TopMetal1 rail across the VDD ring to the inner ring, on
 TopMetal1 at the north and on TopMetal2 with a via on the rail at the west and
-east. The cell rails end at the core
-edge and are fed by the TopMetal1 straps only. When tied to the ring, a rail
-carried ring current into the nearest strap at 1.2 mA/um.
+east. The cell rails end at the core edge and are fed by the TopMetal1 straps
+only. When tied to the ring, a rail carried ring current into the nearest
+strap at 1.2 mA/um.
 
 The drop and the current density were computed with ``analyze_power_grid``
 on the placed design, with the macro powers above, the logic power spread

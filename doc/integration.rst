@@ -84,7 +84,7 @@ The core takes 25.9 mW at the peak workload (sign-off's 60.5 mW less 34.6 mW
 in the pads) and 120.0 mW in memory BIST (132.4 mW less 12.4 mW), 103.8 mW
 of it in the fourteen SRAMs, over 12 supply pads, two VDD and two VSS on
 each of the west, north and east edges. Both are sign-off figures of release
-1.3 (ECO 3) in run h2. The peak workload is the stretch of the gate-level run
+1.4 (ECO 4) in run f12. The peak workload is the stretch of the gate-level run
 ``test=workload`` in which both passes work on frame rows, from
 ``peak_start_ns`` to ``peak_end_ns`` that the bench prints (496,735 to
 590,175 ns, rows 16 to 31 of the third frame); over the whole run the core
@@ -102,20 +102,20 @@ bond wires and package are not part of it.
      - At 1.25 times
      - Where
    * - VDD, workload
-     - 2.59 mV (0.22%)
-     - 3.24 mV (0.27%)
+     - 2.58 mV (0.22%)
+     - 3.23 mV (0.27%)
      - filler row at (1152, 1758) um, centre of the spine
    * - VSS, workload
-     - 1.98 mV (0.17%)
-     - 2.48 mV (0.21%)
+     - 1.96 mV (0.16%)
+     - 2.46 mV (0.20%)
      - (1802, 1958) um, middle channel
    * - VDD, BIST
-     - 8.27 mV (0.69%)
-     - 10.33 mV (0.86%)
+     - 8.20 mV (0.68%)
+     - 10.25 mV (0.85%)
      - (1152, 1758) um, centre of the spine
    * - VSS, BIST
-     - 7.83 mV (0.65%)
-     - 9.79 mV (0.82%)
+     - 7.76 mV (0.65%)
+     - 9.70 mV (0.81%)
      - (2843, 2041) um, east column
 
 The limits are 1.6% at the power and 2% at 1.25 times it, in both cases.
@@ -140,7 +140,7 @@ power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
      - VDD, BIST
      - VSS, BIST
    * - Metal1
-     - 17.8%, 14.2% (cell pin)
+     - 17.7%, 14.2% (cell pin)
      - 17.4%, 13.9% (cell pin)
      - 16.2%, 13.0% (cell pin)
      - 20.7%, 16.6% (cell pin)
@@ -148,32 +148,32 @@ power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
      - 0.4%, 0.3% (via metal)
      - 0.3%, 0.2% (via metal)
      - 1.1%, 0.9% (pad pin)
-     - 0.7%, 0.6% (pad pin)
+     - 0.6%, 0.5% (pad pin)
    * - Metal3
      - 0.2%, 0.2% (pad pin)
      - 0.6%, 0.5% (pad pin)
      - 1.1%, 0.9% (pad pin)
-     - 2.0%, 1.6% (pad pin)
+     - 2.3%, 1.8% (pad pin)
    * - Metal4
      - 1.8%, 1.4% (macro pin)
-     - 1.7%, 1.4% (macro pin)
-     - 8.9%, 7.1% (macro pin)
-     - 10.3%, 8.2% (macro pin)
+     - 1.8%, 1.4% (macro pin)
+     - 9.0%, 7.2% (macro pin)
+     - 10.5%, 8.4% (macro pin)
    * - Metal5
      - 2.6%, 2.1% (macro strap)
-     - 2.7%, 2.2% (macro strap)
+     - 2.6%, 2.1% (macro strap)
      - 12.8%, 10.2% (macro strap)
-     - 14.9%, 11.9% (macro strap)
+     - 14.5%, 11.6% (macro strap)
    * - TopMetal1
      - 3.3%, 2.6% (ring)
-     - 2.5%, 2.0% (ring)
-     - 16.8%, 13.4% (ring)
-     - 12.1%, 9.7% (ring)
+     - 2.6%, 2.1% (ring)
+     - 16.9%, 13.5% (ring)
+     - 12.3%, 9.8% (ring)
    * - TopMetal2
-     - 1.2%, 1.0% (ring)
+     - 2.1%, 1.7% (pad strap)
      - 1.8%, 1.4% (ring)
-     - 5.7%, 4.6% (strap)
-     - 10.0%, 8.0% (ring)
+     - 11.2%, 9.0% (pad strap)
+     - 9.8%, 7.8% (ring)
    * - Via1
      - 33.7%, 27.0% (rail stack)
      - 38.1%, 30.5% (rail stack)
@@ -182,8 +182,8 @@ power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
    * - Via2
      - 33.7%, 27.0% (rail stack)
      - 38.1%, 30.5% (rail stack)
-     - 40.1%, 32.1% (rail stack)
-     - 48.5%, 38.8% (rail stack)
+     - 40.0%, 32.0% (rail stack)
+     - 48.6%, 38.9% (rail stack)
    * - Via3
      - 33.7%, 27.0% (rail stack)
      - 38.1%, 30.5% (rail stack)
@@ -192,23 +192,25 @@ power, with the kind of shape that sets it. The bar is 70% at 1.25 times.
    * - Via4
      - 33.7%, 27.0% (rail stack)
      - 38.1%, 30.5% (rail stack)
-     - 64.3%, 51.4% (macro via)
-     - 58.8%, 47.0% (macro via)
+     - 64.5%, 51.6% (macro via)
+     - 57.4%, 45.9% (macro via)
    * - TopVia1
      - 7.0%, 5.6% (macro via)
-     - 8.6%, 6.9% (macro via)
-     - 34.9%, 27.9% (macro via)
-     - 47.7%, 38.2% (macro via)
+     - 8.4%, 6.7% (macro via)
+     - 35.0%, 28.0% (macro via)
+     - 46.6%, 37.3% (macro via)
    * - TopVia2
-     - 3.8%, 3.0% (pad via)
-     - 1.1%, 0.9% (ring via)
-     - 20.5%, 16.4% (pad via)
-     - 5.8%, 4.6% (ring via)
+     - 3.7%, 3.0% (strap via)
+     - 1.0%, 0.8% (ring via)
+     - 20.1%, 16.1% (strap via)
+     - 5.7%, 4.6% (ring via)
 
 Figures on SRAM pins, straps and vias rest on the SRAM abstracts, whose
 supply pins stand for the macros' own grid. Every figure is under the bar.
+The pad straps, cut into strips by ECO 4, carry at most 11.2% of the DC
+limit (a VDD strip at the west pads in BIST).
 The worst is a Via4 array on a ``VDD!`` stub of ``u_bank_9`` in BIST, at
-64.3% of the DC limit, 0.92 of the bar, after ECO 1 widened the north
+64.5% of the DC limit, 0.92 of the bar, after ECO 1 widened the north
 banks' periphery straps. On release 1.0's grid the same array carried
 105.2%, 1.50 of the bar (run b1). At the peak workload the worst is the VSS
 via stacks from the rails to the straps, at 54% of the bar.
@@ -423,9 +425,10 @@ read its sign-off run (``signoff/felsite_chip-eco4`` of the build folder):
 Margins of the views
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's views, from ``make eco3-view-checks`` in run h2 (the least
-slack of any port in the view session, and the largest difference of a port
-from sign-off; negative is pessimistic):
+Release 1.4's views, from ``make eco4-view-checks`` in run f12, the same to
+the picosecond as release 1.3's in run h2 (the least slack of any port in the
+view session, and the largest difference of a port from sign-off; negative
+is pessimistic):
 
 .. list-table::
    :header-rows: 1

@@ -130,16 +130,16 @@ between them. Release 1.3's fill had the same fault (M2Fil.b and M4Fil.b in
 the window around (1024, 1955) um). With ``spaced=1`` the fill script checks
 each layer's squares against the filler space (0.42 um, 3 um on the top
 metals) and leaves out the second square of each close pair. On release
-1.0's merged layout this left out 95 of 3,116,209 squares, the window around
-(1024, 1955) um was then clean, and the kit's density rules
-(``run_drc.py --density_only``) passed:
+1.0's merged layout this left out 95 of 3,116,209 squares, and the window
+around (1024, 1955) um was then clean. On ECO 4's GDS of run f12 it left out
+93, and the kit's density rules (``run_drc.py --density_only``) passed:
 
 .. list-table:: Global density, kit's density rules
    :header-rows: 1
 
    * - layer
      - release 1.3
-     - ECO 4's fill
+     - ECO 4 (run f12)
      - limits
    * - Metal1
      - 44.74%
@@ -147,15 +147,15 @@ metals) and leaves out the second square of each close pair. On release
      - 35 to 60%
    * - Metal2, Metal3
      - 43.68%, 51.48%
-     - 43.57%, 51.50%
+     - 43.57%, 51.49%
      - 35 to 60%
    * - Metal4, Metal5
      - 58.26%, 56.52%
-     - 58.27%, 56.50%
+     - 58.26%, 56.59%
      - 35 to 60%
    * - TopMetal1, TopMetal2
      - 46.15%, 51.44%
-     - 44.46%, 50.20%
+     - 44.44%, 50.19%
      - 25 to 70%
    * - Activ
      - 37.20%
@@ -184,7 +184,6 @@ Figures
 Not checked
 -----------
 
-The windows cover eight places of the die, and the extra rules ran on the
-whole die only in sign-off's run above, on the fill before ``spaced=1``.
-The release run of ECO 4 (runs/f12_release.rst) runs them again on its own
-GDS, beside the release run that leaves them out.
+The windows cover eight places of the die. The extra rules ran on the whole
+die in sign-off's run above, on the fill before ``spaced=1``, and on the
+final fill in run f12 (runs/f12_release.rst), where they found nothing.

@@ -253,3 +253,12 @@ areas are the placed cell and macro area over the core.
      - 0
      - 115 (DRC 3 of 8, LVS 27 of 27)
      - 654,889 cells
+   * - :doc:`f12 <f12_release>`
+     - 9df4e65
+     - make signoff from a clean checkout and an empty build, ECO 4 with the release bars and, in a second run, sign-off's DRC with the kit's extra rules: SIGNOFF PASS (31 passed), extra rules 3 of 3, every own check and the views' checks passing: release 1.4
+     - +0.278 (sign-off)
+     - 0.00
+     - +0.109 (sign-off)
+     - 0
+     - 0 (DRC 3 of 3 with and without the extra rules, LVS 27 of 27)
+     - 654,889 cells

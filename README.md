@@ -21,23 +21,25 @@ of the same placement are in [doc/floorplan.rst](doc/floorplan.rst).
 
 ## Status
 
-**Release 1.4 is ECO 4 on release 1.3's final layout (run h3).** It clears
-the faults that the kit's extra DRC rules (`sg13g2_maximal.drc`) find in
-release 1.3's GDS, rules that sign-off's release run leaves out on a design
-of over 10,000 cells: the twelve supply pad straps were solid plates 65 um
-wide, where the kit wants a slit in any plate wider than 30 um, and the fill
-had squares under the kit's filler widths and pairs of squares closer than
-its filler space. ECO 4 cuts each strap into three strips on release 1.3's
-final database (eco/strap_gaps.tcl) and fills the GDS again with squares of
-at least the filler widths, leaving out one square of each close pair
-(runs/h3_eco4.rst). No cell, signal wire, pin or source changed. Sign-off's
-whole run of `signoff/felsite_chip_eco4.toml`, with the extra rules, passed
-every check but `drc`, which failed on 115 filler-space markers of the first
-fill; the fill that leaves out close pairs came after it, and `make
-signoff` now runs sign-off's DRC with the extra rules beside the release
-run. `make signoff` judges ECO 4 only: the verdicts of the earlier releases
-are those of their commits, and their databases are built because each ECO
-starts from the one before. `signoff/pending` is empty.
+**Release 1.4 is commit 9df4e65, and it is signed off.** It is ECO 4 on
+release 1.3's final layout, which clears the faults that the kit's extra DRC
+rules (`sg13g2_maximal.drc`) find in release 1.3's GDS, rules that
+sign-off's release run leaves out on a design of over 10,000 cells: the
+twelve supply pad straps were solid plates 65 um wide, where the kit wants a
+slit in any plate wider than 30 um, and the fill had squares under the
+kit's filler widths and pairs of squares closer than its filler space.
+ECO 4 cuts each strap into three strips on release 1.3's final database
+(eco/strap_gaps.tcl) and fills the GDS again with squares of at least the
+filler widths, leaving out one square of each close pair
+(runs/h3_eco4.rst). No cell, signal wire, pin or source changed. Its whole
+`make signoff THREADS=8` from a clean checkout with an empty build (run f12,
+runs/f12_release.rst) gave `SIGNOFF PASS felsite_chip-eco4: 31 passed` with
+the release bars, and sign-off's DRC of the same GDS with the extra rules,
+run beside it, passed too; the BIST variant's power and drop passed, and so
+did every own check on ECO 4's layout and views. `make signoff` judges ECO 4
+only: the verdicts of the earlier releases are those of their commits, and
+their databases are built because each ECO starts from the one before.
+`signoff/pending` is empty.
 
 **Release 1.3 is commit 1069e10** (run f11): release 1.2's layout after
 ECO 3, whose RTL and bench patches make pass two take its shadow copy at the
@@ -59,32 +61,32 @@ of these commits rebuilds its database and verdict.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f11, 1069e10 |
-| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f11, 1069e10 |
-| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f11, 1069e10 |
-| tdo board load | 9 pF | within the pad's tables | f11, 1069e10 |
-| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f11 |
-| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f11 |
-| a rejected frame's status packet | follows the `CONTROL.status` written before that frame | `test=errors` passes on the RTL and in gatesim on the final netlist; fails on release 1.2's RTL | f11; runs/h2_eco3.rst |
-| logic cells | about 25,400, ceiling 50,800 | 25,384 | f11, 1069e10 |
-| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f11, 1069e10 |
-| static drop at the peak workload (25.9 mW core, 60.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.22% (VDD), 0.27% at 1.25 times | f11 (sign-off's `ir` and own `power-density`) |
-| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.69% (VDD), 0.86% at 1.25 times | f11 (`ir` of the variant `-bist` and own `power-density`) |
-| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | peak workload: 38.1% (VSS rail via stacks), 54% of the bar; BIST: 64.3% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar | f11, own `power-density` on sign-off's currents |
-| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f11, 1069e10 |
-| DRC with the kit's extra rules (`sg13g2_maximal.drc`), whole die | clean | first fill of ECO 4: slits (Slt.c) and every filler width pass, 115 markers of filler space (the fill since leaves out close pairs); release 1.3 broke Slt.c on 12 straps and the filler widths | h3; runs/h3_eco4.rst |
-| layout against release 1.3 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept | 0 cells added, removed, resized or moved; the two supply nets changed (frozen 8 of 8) | h3 |
-| equivalence with the patched RTL | proved | 5,445 of 5,445 registers against the resynthesized netlist (`equiv`); `rtl` 7 of 7 | f11, 1069e10 |
-| every cell serves the function | no cell with an output that drives nothing | 0 of 267,258 instances | f11, own `check-unloaded` |
-| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | f11, own `check-view-timing` |
-| hand-off SPEF | every routed net within 1% of sign-off | 36,823 nets, 0.0000% | f11, own `check-spef` |
-| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | f11, 1069e10 |
-| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f11, 1069e10 |
-| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f11, own `reset-edges` |
-| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f11, own checks |
-| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f11, own checks |
+| setup in every mode and corner, 5% OCV, 0.3 ns uncertainty, extracted | 10 ns pixel clock | +0.278 ns (host bus output, slow corner); +0.743 ns register to register | f12, 9df4e65 |
+| hold in every mode and corner | 0.05 ns uncertainty | +0.109 ns (tck reset synchronizer, fast corner) | f12, 9df4e65 |
+| timing items | all pass | slack 60 of 60, clocks 21 of 21, electrical 28 of 28 | f12, 9df4e65 |
+| tdo board load | 9 pF | within the pad's tables | f12, 9df4e65 |
+| throughput | 4.0 clocks a pixel | 4.0 | bench `test=workload`, f12 |
+| latency beyond 16 line times | 64 clocks | 47 | every streaming bench run, f12 |
+| a rejected frame's status packet | follows the `CONTROL.status` written before that frame | `test=errors` passes on the RTL and in gatesim on the final netlist; fails on release 1.2's RTL | f12; runs/h2_eco3.rst |
+| logic cells | about 25,400, ceiling 50,800 | 25,384 | f12, 9df4e65 |
+| die | width at most 3,205 um, height at most 3,580 um, area at most 11,473,900 um2 | 3,205 x 3,580 um, 11,473,900 um2 (goals 6 of 6) | f12, 9df4e65 |
+| static drop at the peak workload (25.9 mW core, 60.5 mW with pads) | 1.6%, 2% at 1.25 times | 0.22% (VDD), 0.27% at 1.25 times | f12 (sign-off's `ir` and own `power-density`) |
+| static drop in memory BIST (120.0 mW core, 132.4 mW with pads) | 1.6%, 2% at 1.25 times | 0.68% (VDD), 0.85% at 1.25 times | f12 (`ir` of the variant `-bist` and own `power-density`) |
+| current density at 1.25 times, every rail, via, strap, ring and pad connection | 70% of the DC limit | peak workload: 38.1% (VSS rail via stacks), 54% of the bar; BIST: 64.5% (a Via4 array on a `VDD!` stub of bank 9), 92% of the bar; pad straps at most 11.2% | f12, own `power-density` on sign-off's currents |
+| DRC, LVS, antennas, routing | clean | DRC 3 of 3, LVS 27 of 27, antenna 1 of 1, routing 5 of 5 | f12, 9df4e65 |
+| DRC with the kit's extra rules (`sg13g2_maximal.drc`), whole die | clean | 863 rules and the density rules, no marker (drc 3 of 3); release 1.3 broke Slt.c on its 12 pad straps, the filler widths and the filler space (runs/h3_eco4.rst) | f12, sign-off's `drc` outside a release |
+| layout against release 1.3 | ports, netlist, logic, clock tree, placement, pins, pin order, outline kept | 0 cells added, removed, resized or moved; the two supply nets changed (frozen 8 of 8) | f12, 9df4e65 |
+| equivalence with the patched RTL | proved | 5,445 of 5,445 registers against the resynthesized netlist (`equiv`); `rtl` 7 of 7 | f12, 9df4e65 |
+| every cell serves the function | no cell with an output that drives nothing | 0 of 267,258 instances | f12, own `check-unloaded` |
+| hand-off timing views | every mode at every corner, within -0.15 and +0.02 ns of sign-off at every port | 9 views; 510 port checks from -0.055 to +0.013 ns; 144 bounded inside the chip left to sign-off | f12, own `check-view-timing` |
+| hand-off SPEF | every routed net within 1% of sign-off | 36,823 nets, 0.0000% | f12, own `check-spef` |
+| coverage, mutants, gate-level simulation | bars | 99.6% lines, 93.8% branches, 100% of mutants and control mutants, 24 of 24 gate items (96 runs) on the final netlist | f12, 9df4e65 |
+| memory BIST on the final netlist | pass | `test=mbist`, `test=mbist_fault`, `test=bist_crossing` pass in gatesim | f12, 9df4e65 |
+| BIST request rising and falling in a frame, TAP reset by `tms` in a BIST run, resets released close to a clock edge | as specified in doc/interface.rst and doc/test.rst | pass on the RTL and in gatesim on the final netlist (`mbist`, `reset_tap`, `reset_both`); the edge sweep also with SDF at the slow and fast corners | f12, own `reset-edges` |
+| scan shift, four-state reset check | pass | 8 of 8 chains, no unknown control output, on the final netlist | f12, own checks |
+| floorplan and pad table | as specified | pass, 67 pads and 4 corners, south order as specified | f12, own checks |
 
-Figures are from `signoff run signoff/felsite_chip_eco3.toml` unless the run
+Figures are from `signoff run signoff/felsite_chip_eco4.toml` unless the run
 names the project's own scripts. Runs are recorded in [runs/](runs/index.rst), with
 the worst paths of every mode and corner in
 [runs/f5_worst_paths.rst](runs/f5_worst_paths.rst) (f5 and f6 have the same
@@ -151,7 +153,7 @@ stamps and manifest stay in its own folder.
 
 - The margin of the grid in memory BIST is small: the worst VDD Via4 array of
   a north bank's periphery takes 92% of the current-density bar at 1.25
-  times the BIST power, and the worst VSS one 84% (runs g1, f8, f9, f10). BIST draws
+  times the BIST power, and the worst VSS one 82% (runs g1, f8 to f12). BIST draws
   5.3 times the workload's core power, and its figures rest on the SRAMs'
   typical Liberty and abstracts.
 - The status packet of a frame is replaced by the next frame's when that frame
@@ -186,6 +188,12 @@ stamps and manifest stay in its own folder.
 - The layout of the next build still leaves the cells that ECO 2 removed:
   the scan stitch's cleanup removes only ties and buffers on the pads' old
   nets. The fix is written in runs/h1_eco2.rst and not applied to the
-  released stages.
+  released stages. Likewise the grid stage still draws each pad strap as one
+  plate 65 um wide, and the fill script's default sizes are release 1.3's:
+  a new build needs ECO 4's strap cut and fill options again.
+- Sign-off's release run leaves the kit's extra DRC rules out on a design of
+  over 10,000 cells, so `make signoff` runs sign-off's `drc` a second time,
+  outside a release, with them (64 minutes in run f12, beside the release run). Release 1.3 and
+  the earlier releases were signed off without those rules.
 - Sign-off's reading of a DEF leaves out the pad and bond-pad abstracts outside
   an early run, so the flow gives it a database written by OpenROAD instead.
